@@ -190,7 +190,11 @@ translated by the window's offset and the data after SEC-DED correction.
      - ``poison``
      - Alternate egress only: a lane of the line had an error that SEC-DED
        could not correct. Always 0 on the primary egress.
-   * - 127:121
+   * - 124:121
+     - ``generation``
+     - The core's reset generation (see Resets). The destination returns it
+       in its acknowledgments.
+   * - 127:125
      - reserved
      - 0.
 
@@ -240,7 +244,10 @@ its ``valid`` and ``ready`` are high.
    * - 39:32
      - ``epoch``
      - The epoch from the egress header of the lines acknowledged.
-   * - 63:40
+   * - 43:40
+     - ``generation``
+     - The generation from the egress header of the lines acknowledged.
+   * - 63:44
      - reserved
      - Ignored.
 
@@ -253,13 +260,15 @@ and counted in ``ACKS_DROPPED``:
 - it arrived on the stream of the window's present path (``pa`` while the
   window is on its primary path, ``aa`` while it is on its alternate path);
 - its ``epoch`` equals the window's epoch;
+- its ``generation`` equals the core's generation;
 - for a confirm, at least one set bit of ``bitmap`` names a sequence inside
   the window's outstanding range; for a flush, ``seq`` lies inside the range
   or equals the window's next sequence.
 
 A confirm marks each sequence that a set bit names and that lies inside the
 outstanding range as confirmed. Bits that name sequences outside the range are
-ignored. A flush moves the window's flush watermark to ``seq``: every sequence
+ignored, even where the slot that such a sequence used now holds a later
+write. A flush moves the window's flush watermark to ``seq``: every sequence
 from the window's oldest up to but not including ``seq`` is then covered. A
 flush whose ``seq`` lies from the oldest sequence up to the present watermark
 changes nothing and is not counted as dropped. One whose ``seq`` lies below
@@ -345,7 +354,16 @@ Where requests meet
      - The reader wins. The write takes a line in the other bank. If the
        other bank has no free line, the write waits.
    * - Two windows have lines to release in one bank in one cycle
-     - One is released in that cycle and the other waits; the order is free.
+     - One is released in that cycle. The other keeps its offer and is
+       released in a later cycle; the order is free.
+   * - A duplicate confirm of a window's oldest write is in the
+       acknowledgment path while that write is released and its slot is
+       issued to a new write
+     - The duplicate changes nothing. The new write stays unconfirmed.
+   * - One kind of interrupt event occurs again before the fabric has seen
+       the first (for example two bad writes in adjacent cycles)
+     - The events are merged. The ``IRQ_STATUS`` bit is set once, and no
+       event is lost when the first has already been cleared.
    * - A register write arrives while the core is in reset
      - It completes normally in the fabric domain. A ``COMMIT`` is delivered
        once the core leaves reset. A ``RETURN`` written while the core is in
@@ -392,7 +410,8 @@ logic is out of reset.
      - Bit 0 ``CORE_RESET``: the core domain is in reset, as seen from the
        fabric. Bit 1 ``CFG_BUSY``: a configuration delivery is in flight or
        pending. Bit 2 ``CORE_READY``: the core has its configuration and
-       takes writes.
+       takes writes. Bits 7:4 ``GENERATION``: the reset generation that the
+       fabric holds, which is the core's once ``CORE_READY`` reads 1.
    * - 0x008
      - ``COMMIT``
      - WO
@@ -500,8 +519,33 @@ A reset of one domain alone clears only that domain.
   not flagged in ``IRQ_STATUS``, and none is flagged twice or invented when
   the fabric leaves reset. Counters keep counting in the core and read
   correctly once the fabric is out of reset.
-- Both together. The block starts as after power-up.
+- Both together. The block starts as after power-up, at generation 1,
+  so the crossbar must first drain the acknowledgments of earlier lines.
 
 A register write or read in the first ``hclk`` cycle after ``hresetn`` rises
 is held by ``hreadyout`` and completes. A write offered on ``in_valid`` in the
 first ``clk`` cycle after ``rst_n`` rises waits for ``in_ready``.
+
+Reset generation
+~~~~~~~~~~~~~~~~
+
+Acknowledgments of lines sent before a core reset can still be in the
+crossbar after it, and the new writes start again at sequence 0 and epoch 0.
+So that such an acknowledgment never confirms a new write, every line carries
+a 4-bit reset generation and an acknowledgment is taken only when it returns
+the core's present generation. The fabric domain holds the generation. It
+advances it by one, modulo 16, each time it starts to deliver the
+configuration to a core that has been in reset (a delivery that a further
+core reset cuts short still counts), and the core takes the new value with
+that delivery. A later ``COMMIT`` leaves the core's generation unchanged. After a
+fabric reset alone the fabric takes the core's value back from the status
+copy, and ``CORE_READY`` reads 1 once it has. The first generation after
+power-up is 1.
+
+An old acknowledgment can therefore match only after 16 more core resets,
+or when the fabric has lost the count. The crossbar must drain or discard
+the acknowledgments of lines sent before either of these:
+
+- a reset of both domains;
+- a core reset that starts after a fabric reset and before ``CORE_READY``
+  reads 1 again.

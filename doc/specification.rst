@@ -152,8 +152,12 @@ An acknowledgment passes three edges.
 
 - Edge a: it is sampled into the boundary flops when ``valid`` and ``ready``
   are both high.
-- Edge a+1: its window, stream, epoch and sequence range are checked, and the
-  bitmap or the watermark is expanded into a 128-bit slot mask.
+- Edge a+1: its window, stream, epoch and generation are checked. Each
+  sequence that a set bitmap bit names is checked against the outstanding
+  range on its own, and only those inside it enter the 128-bit slot mask, so
+  a bit that names a released sequence never reaches the slot that a later
+  write now uses. A confirm is dropped only when no named sequence is inside.
+  A flush is checked against the range with the next sequence included.
 - Edge a+2: the tracker applies the mask. The epoch and path are compared
   again against the values in force in that cycle.
 
@@ -161,6 +165,16 @@ An acknowledgment sampled one edge before the link-down sample is therefore
 applied at edge 1 of the failover path, before the snapshot at edge 2. One
 sampled at the same edge as the link-down sample meets the new epoch at edge 2
 and is dropped, and its slots stay in the snapshot.
+
+The range is not checked again at edge a+2, which is safe for this reason. A
+slot can be reused only when its window was full, and the full flag is
+registered. A slot released at edge r is therefore issued again at edge r+1 at
+the earliest. An acknowledgment whose check at edge a+1 saw the slot's old
+write inside the range has r no earlier than a+1, so the reissue comes no
+earlier than edge a+2, where the mask reaches the tracker. The slot is then
+free, or being released or issued, and issue and release take priority over a
+confirm in the slot update, so the mask changes nothing. A duplicate confirm of a
+window's oldest write thus never confirms the write that reuses its slot.
 
 Slot update
 ~~~~~~~~~~~
@@ -184,7 +198,9 @@ alternate path the candidate must also lie strictly behind the reads that the
 reader has already issued, so no line is freed before it has been sent. One
 round-robin arbiter per bank grants one candidate per cycle. On a grant, the
 window's oldest sequence advances and the slot goes free in the same tracker
-update. The candidate is registered from the oldest slot after that update
+update. A window whose candidate loses the arbitration keeps its oldest
+sequence and offers the same slot again in the next cycle, so no line is
+lost. The candidate is registered from the oldest slot after that update
 (the next slot when the window is granted), so one window can release a line
 in every cycle. The candidate registered in a window's failover cycle is
 dropped, because it was judged while the window was still on its primary
@@ -580,9 +596,14 @@ Clock crossings
 Configuration crosses from ``hclk`` to ``clk`` as one request and acknowledge
 handshake with held data, carrying every window's committed ``OFFSET`` and the
 ``RETURN`` bits as one set. Counters, ``PATH``, return pending and core-ready
-cross back on a continuous handshake with held data. Events for the interrupt
-cross as toggles. Each domain's reset state crosses to the other as a level
-through ``dma_sync``.
+cross back on a continuous handshake with held data. The configuration set
+also carries the reset generation, and the status carries the core's copy of
+it back. Events for the interrupt cross as toggles with a return path. Each
+event kind has a pending bit in the core domain, and its toggle flips only
+once the fabric's synchronized reference shows that the last flip has been
+seen. Events that arrive meanwhile are merged into the pending bit, so two
+events in adjacent core cycles never cancel. Each domain's reset state
+crosses to the other as a level through ``dma_sync``.
 
 The held-data buses and synchronizer inputs are constrained to a maximum
 data-path delay of one core period (888 ps) rather than cut. The data is held
@@ -608,7 +629,9 @@ A reset of one domain alone clears only that domain. The other side abandons
 its handshake and reloads its toggle reference, so no handshake is left half
 done and no event is counted twice or invented. After a core reset, the
 fabric sends the committed configuration again and ``in_ready`` stays low
-until it has arrived. The behaviour at the ports and the minimum lengths are
+until it has arrived. That delivery carries a new reset generation, which
+every egress header carries and every acknowledgment must return, so
+acknowledgments of lines sent before the reset are dropped. The behaviour at the ports and the minimum lengths are
 given in *Seginus-dma interface*, section Resets.
 
 Each minimum length covers the domain's own three synchronizer stages and

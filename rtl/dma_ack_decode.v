@@ -13,6 +13,7 @@ module dma_ack_decode #(
     input  wire [WINDOWS*8-1:0]  count,
     input  wire [WINDOWS*8-1:0]  epoch,
     input  wire [WINDOWS-1:0]    path_alt,
+    input  wire [3:0]            generation,
     output wire                  apply,
     output reg  [3:0]            window,
     output reg                   flush,
@@ -31,6 +32,7 @@ module dma_ack_decode #(
     reg        in_flush;
     reg [3:0]  in_window;
     reg [7:0]  in_epoch;
+    reg [3:0]  in_generation;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -47,6 +49,7 @@ module dma_ack_decode #(
             in_flush  <= ack[24];
             in_window <= ack[31:28];
             in_epoch  <= ack[39:32];
+            in_generation <= ack[43:40];
         end
     end
 
@@ -108,6 +111,7 @@ module dma_ack_decode #(
     assign decode_ok = window_known &
                        (window_alt == STREAM_ALT) &
                        (window_epoch == in_epoch) &
+                       (in_generation == generation) &
                        (in_flush ? flush_inside : (|hit));
 
     // Decode stage registers

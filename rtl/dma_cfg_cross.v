@@ -10,6 +10,9 @@ module dma_cfg_cross #(
     input  wire [64*WINDOWS-1:0] committed,
     input  wire                  commit_pending,
     input  wire [WINDOWS-1:0]    return_staged,
+    input  wire                  status_ready,
+    input  wire [3:0]            status_generation,
+    output reg  [3:0]            generation,
     output wire                  launch,
     output wire                  delivered,
     output wire                  busy,
@@ -19,6 +22,7 @@ module dma_cfg_cross #(
     input  wire                  rst,
     output reg  [64*WINDOWS-1:0] offsets,
     output reg  [WINDOWS-1:0]    return_req,
+    output reg  [3:0]            core_generation,
     output reg                   cfg_ready
 );
 
@@ -26,6 +30,8 @@ module dma_cfg_cross #(
     reg [64*WINDOWS-1:0] held_offsets;
     reg                  held_offsets_valid;
     reg [WINDOWS-1:0]    held_return;
+    reg [3:0]            held_generation;
+    reg                  core_fresh;
 
     wire acknowledge_seen;
     wire need_seen;
@@ -48,12 +54,38 @@ module dma_cfg_cross #(
         end
     end
 
+    // Advance the generation for the first delivery after a core reset
+    // A core that has been in reset gets a new generation, so acknowledgments of its earlier lines no longer
+    // match. After a fabric reset alone the value comes back from the core's status copy.
+    wire       advance = core_fresh | need_seen;
+    wire [3:0] generation_next = generation + 4'd1;
+
+    always @(posedge hclk) begin
+        if (hrst) begin
+            core_fresh <= 1'b0;
+            generation <= 4'd0;
+        end else begin
+            if (core_reset_seen) begin
+                core_fresh <= 1'b1;
+            end else if (launch) begin
+                core_fresh <= 1'b0;
+            end
+
+            if (launch & advance) begin
+                generation <= generation_next;
+            end else if (status_ready) begin
+                generation <= status_generation;
+            end
+        end
+    end
+
     // Hold the transfer; the core may still sample it while the fabric resets
     always @(posedge hclk) begin
         if (launch) begin
             held_offsets       <= committed;
             held_offsets_valid <= commit_pending | need_seen;
             held_return        <= return_staged;
+            held_generation    <= advance ? generation_next : generation;
         end
     end
 
@@ -93,6 +125,15 @@ module dma_cfg_cross #(
             offsets <= {64*WINDOWS{1'b0}};
         end else if (capture & held_offsets_valid) begin
             offsets <= held_offsets;
+        end
+    end
+
+    // Take the generation only with the first set after reset
+    always @(posedge clk) begin
+        if (rst) begin
+            core_generation <= 4'd0;
+        end else if (capture & held_offsets_valid & ~cfg_ready) begin
+            core_generation <= held_generation;
         end
     end
 

@@ -18,6 +18,7 @@ module dma_egress_alternate #(
     input  wire [511:0]           read_data,
     input  wire [63:0]            read_check,
     input  wire [127:0]           read_descriptor,
+    input  wire [3:0]             generation,
 
     output reg                    ae_valid,
     input  wire                   ae_ready,
@@ -191,7 +192,7 @@ module dma_egress_alternate #(
 
     always @(posedge gated_clk) begin
         if (from_store | from_correct) begin
-            ae_header <= {7'd0, next_entry[119], next_entry[118:99], next_entry[98:83], next_entry[82:75],
+            ae_header <= {3'd0, generation, next_entry[119], next_entry[118:99], next_entry[98:83], next_entry[82:75],
                           next_entry[74:71], 1'b1, next_entry[70:64], next_entry[63:0]};
             ae_data   <= next_data;
         end

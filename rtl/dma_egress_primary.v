@@ -13,6 +13,7 @@ module dma_egress_primary (
     input  wire [15:0]  push_seq,
     input  wire [19:0]  push_tag,
     input  wire [511:0] push_data,
+    input  wire [3:0]   generation,
     output reg          pe_space,
 
     output reg          pe_valid,
@@ -97,7 +98,7 @@ module dma_egress_primary (
 
     always @(posedge gated_clk) begin
         if (from_store | from_push) begin
-            pe_header <= {7'd0, 1'b0, next_entry[118:99], next_entry[98:83], next_entry[82:75],
+            pe_header <= {3'd0, generation, 1'b0, next_entry[118:99], next_entry[98:83], next_entry[82:75],
                           next_entry[74:71], 1'b0, next_entry[70:64], next_entry[63:0]};
             pe_data   <= next_data;
         end

@@ -39,6 +39,7 @@ module dma_regs #(
     input  wire [WINDOWS-1:0]    path_alt,
     input  wire [WINDOWS-1:0]    return_pending,
     input  wire                  core_ready,
+    input  wire [3:0]            generation,
     input  wire [3:0]            event_in
 );
 
@@ -213,7 +214,7 @@ module dma_regs #(
     always @(*) begin
         case (haddr[11:2])
             WORD_ID:             read_value = ID_VALUE;
-            WORD_STATUS:         read_value = {29'd0, core_ready, cfg_pending, core_reset_seen};
+            WORD_STATUS:         read_value = {24'd0, generation, 1'b0, core_ready, cfg_pending, core_reset_seen};
             WORD_RETURN:         read_value = {{32-WINDOWS{1'b0}}, return_view};
             WORD_PATH:           read_value = {{32-WINDOWS{1'b0}}, path_alt};
             WORD_IRQ_STATUS:     read_value = {28'd0, irq_status_next};

@@ -119,6 +119,7 @@ module seginus_dma #(
 
     // Ingress and issue stage
     wire                  cfg_ready;
+    wire [3:0]            core_generation;
     wire                  accept;
     wire                  iss_valid;
     wire [3:0]            iss_window;
@@ -201,6 +202,7 @@ module seginus_dma #(
         .aa_ack         (aa_ack),
         .link_up        (link_up),
         .return_req     (return_req),
+        .generation     (core_generation),
         .path_alt       (path_alt),
         .return_pending (return_pending),
         .failover_event (failover_event),
@@ -258,6 +260,7 @@ module seginus_dma #(
         .push_seq    (iss_seq),
         .push_tag    (iss_tag),
         .push_data   (iss_data),
+        .generation  (core_generation),
         .pe_space    (pe_space),
         .pe_valid    (pe_valid),
         .pe_ready    (pe_ready),
@@ -286,6 +289,7 @@ module seginus_dma #(
         .read_data       (read_data),
         .read_check      (read_check),
         .read_descriptor (read_descriptor),
+        .generation      (core_generation),
         .ae_valid        (ae_valid),
         .ae_ready        (ae_ready),
         .ae_header       (ae_header),
@@ -323,12 +327,17 @@ module seginus_dma #(
     );
 
     // Configuration crossing
+    localparam STATUS_BITS = 6 * 32 + 2 * WINDOWS + 5;
+
+    wire [STATUS_BITS-1:0] status_copy;
+    wire                   status_captured;
     wire [64*WINDOWS-1:0] committed;
     wire                  commit_pending;
     wire [WINDOWS-1:0]    return_staged;
     wire                  launch;
     wire                  delivered;
     wire                  cfg_busy;
+    wire [3:0]            fabric_generation;
 
     dma_cfg_cross #(
         .WINDOWS (WINDOWS)
@@ -339,6 +348,9 @@ module seginus_dma #(
         .committed       (committed),
         .commit_pending  (commit_pending),
         .return_staged   (return_staged),
+        .status_ready    (status_copy[STATUS_BITS-1]),
+        .status_generation (status_copy[STATUS_BITS-2 -: 4]),
+        .generation      (fabric_generation),
         .launch          (launch),
         .delivered       (delivered),
         .busy            (cfg_busy),
@@ -346,14 +358,11 @@ module seginus_dma #(
         .rst             (core_reset),
         .offsets         (offsets),
         .return_req      (return_req),
+        .core_generation (core_generation),
         .cfg_ready       (cfg_ready)
     );
 
     // Status crossing
-    localparam STATUS_BITS = 6 * 32 + 2 * WINDOWS + 1;
-
-    wire [STATUS_BITS-1:0] status_copy;
-    wire                   status_captured;
 
     dma_status_cross #(
         .WIDTH (STATUS_BITS)
@@ -361,7 +370,7 @@ module seginus_dma #(
         .clk               (clk),
         .rst               (core_reset),
         .fabric_reset_seen (fabric_reset_seen),
-        .status            ({cfg_ready, return_pending, path_alt, ecc_corrected, bad_writes, failovers,
+        .status            ({cfg_ready, core_generation, return_pending, path_alt, ecc_corrected, bad_writes, failovers,
                              acks_dropped, lines_replayed, lines_in}),
         .hclk              (hclk),
         .hrst              (fabric_reset),
@@ -421,6 +430,7 @@ module seginus_dma #(
         .path_alt        (status_copy[192 +: WINDOWS]),
         .return_pending  (status_copy[192 + WINDOWS +: WINDOWS]),
         .core_ready      (status_copy[STATUS_BITS-1]),
+        .generation      (fabric_generation),
         .event_in        (fabric_event)
     );
 
