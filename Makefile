@@ -52,3 +52,20 @@ signoff:
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff
+
+# Hand-off views: GDS, abstract, netlist, parasitics and timing model per corner, constraints by mode
+VIEW_DIR := build/$(DESIGN)/views
+VIEW_CORNERS := SS FF
+VIEW_SDC := $(VIEW_DIR)/$(DESIGN).model.sdc
+.PHONY: views
+views: $(FINAL_GDS) $(FINAL_DEF)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
+		$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) \
+			$(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FLOW_BUILD)/final.v $(VIEW_DIR)/
+	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)

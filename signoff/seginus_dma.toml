@@ -48,12 +48,12 @@ reason = "counters and status held stable while the synchronized request loads t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cross.held_return", "u_cfg_cross.held_offsets", "u_cfg_cross.held_offsets_valid"]
-to = ["u_cfg_cross.return_req", "u_cfg_cross.offsets", "u_cfg_cross.cfg_ready", "u_cfg_cross.need"]
-reason = "configuration held stable while the synchronized request loads it into the core"
+from = ["u_cfg_cross.held_return", "u_cfg_cross.held_offsets", "u_cfg_cross.held_offsets_valid", "u_cfg_cross.held_generation"]
+to = ["u_cfg_cross.return_req", "u_cfg_cross.offsets", "u_cfg_cross.cfg_ready", "u_cfg_cross.need", "u_cfg_cross.core_generation"]
+reason = "configuration and reset generation held stable while the synchronized request loads them into the core"
 
 # Inputs that the interface specification ignores
 [[allow]]
 what = "unread_input"
-names = ["pa_ack[25]", "pa_ack[26]", "pa_ack[27]", "pa_ack[40]", "pa_ack[41]", "pa_ack[42]", "pa_ack[43]", "pa_ack[44]", "pa_ack[45]", "pa_ack[46]", "pa_ack[47]", "pa_ack[48]", "pa_ack[49]", "pa_ack[50]", "pa_ack[51]", "pa_ack[52]", "pa_ack[53]", "pa_ack[54]", "pa_ack[55]", "pa_ack[56]", "pa_ack[57]", "pa_ack[58]", "pa_ack[59]", "pa_ack[60]", "pa_ack[61]", "pa_ack[62]", "pa_ack[63]", "aa_ack[25]", "aa_ack[26]", "aa_ack[27]", "aa_ack[40]", "aa_ack[41]", "aa_ack[42]", "aa_ack[43]", "aa_ack[44]", "aa_ack[45]", "aa_ack[46]", "aa_ack[47]", "aa_ack[48]", "aa_ack[49]", "aa_ack[50]", "aa_ack[51]", "aa_ack[52]", "aa_ack[53]", "aa_ack[54]", "aa_ack[55]", "aa_ack[56]", "aa_ack[57]", "aa_ack[58]", "aa_ack[59]", "aa_ack[60]", "aa_ack[61]", "aa_ack[62]", "aa_ack[63]", "in_header[71]", "hsize", "hburst", "hprot", "hmastlock", "haddr[0]", "haddr[1]", "htrans[0]"]
+names = ["pa_ack[25]", "pa_ack[26]", "pa_ack[27]", "pa_ack[44]", "pa_ack[45]", "pa_ack[46]", "pa_ack[47]", "pa_ack[48]", "pa_ack[49]", "pa_ack[50]", "pa_ack[51]", "pa_ack[52]", "pa_ack[53]", "pa_ack[54]", "pa_ack[55]", "pa_ack[56]", "pa_ack[57]", "pa_ack[58]", "pa_ack[59]", "pa_ack[60]", "pa_ack[61]", "pa_ack[62]", "pa_ack[63]", "aa_ack[25]", "aa_ack[26]", "aa_ack[27]", "aa_ack[44]", "aa_ack[45]", "aa_ack[46]", "aa_ack[47]", "aa_ack[48]", "aa_ack[49]", "aa_ack[50]", "aa_ack[51]", "aa_ack[52]", "aa_ack[53]", "aa_ack[54]", "aa_ack[55]", "aa_ack[56]", "aa_ack[57]", "aa_ack[58]", "aa_ack[59]", "aa_ack[60]", "aa_ack[61]", "aa_ack[62]", "aa_ack[63]", "in_header[71]", "hsize", "hburst", "hprot", "hmastlock", "haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "reserved bits of the acknowledgment and ingress header formats, and the AHB-Lite attributes and byte address bits that the register target ignores, as the interface specification states"
