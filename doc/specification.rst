@@ -306,10 +306,20 @@ also showed that the release candidate of the failover cycle can pass the
 reader. The RTL does both as stated above, and the testbench runs
 ``return_relink`` and ``ack_race`` repeat the two traces.
 
+A later check added two races to the models. In the pipeline model, a
+duplicate confirm of a full window's oldest write meets the release of that
+write and the reissue of its slot. It changes nothing only because the full
+flag is registered and a confirm moves only a slot that was issued before the
+edge, and the model fails when either is broken. In the message model, the
+engine's core is reset while acknowledgments are still in the crossbar, and
+an old acknowledgment confirms a new write unless the reset generation is
+checked.
+
 These rules follow from the models and bind users of the block:
 
 - An acknowledgment is never older than one wrap of its window's sequence or
-  epoch. The engine cannot tell such an acknowledgment from a new one.
+  epoch, nor than 16 core resets. The engine cannot tell such an
+  acknowledgment from a new one.
 - The alternate path does not fail. A second failure of a window that is
   already on its alternate path is not handled.
 - A destination flushes only sequences that it holds. A flush beyond them

@@ -6,17 +6,21 @@ const
   EPOCHS : 4;
   DEPTH : 2;
   LINK_EVENTS : 3;
+  GENERATIONS : 2;
+  RESETS : 1;
 
   -- deliberate breakages, all false in the intended design
   EDGE_FAILOVER : false;
   UNSIGNED_WATERMARK : false;
   BYPASS_READER : false;
   RECLAIM_PASSES_READER : false;
+  NO_GENERATION : false;
 
 type
   Seq : 0..SEQS-1;
   Offset : 0..SEQS-1;
   Epoch : 0..EPOCHS-1;
+  Generation : 0..GENERATIONS-1;
   Count : 0..DEPTH;
   Path : enum { PRIMARY, ALTERNATE };
   State : enum { FREE, ISSUED, CONFIRMED };
@@ -31,6 +35,7 @@ type
   Line : record
     seq : Seq;
     epoch : Epoch;
+    generation : Generation;
     data : Seq;
   end;
 
@@ -39,6 +44,7 @@ type
     seq : Seq;
     pair : boolean;
     epoch : Epoch;
+    generation : Generation;
   end;
 
   LineQueue : record
@@ -54,6 +60,7 @@ type
   Destination : record
     last : Seq;
     epoch : Epoch;
+    generation : Generation;
   end;
 
 var
@@ -65,6 +72,8 @@ var
   reader : Seq;
   returnPending : boolean;
   slot : array [0..SLOTS-1] of Slot;
+  generation : Generation;
+  resets : 0..RESETS;
 
   linkUp : boolean;
   linkFell : boolean;
@@ -112,6 +121,7 @@ begin
   assert q.count < DEPTH "line queue overflow";
   q.entry[q.count].seq := s;
   q.entry[q.count].epoch := e;
+  q.entry[q.count].generation := generation;
   q.entry[q.count].data := d;
   q.count := q.count + 1;
 end;
@@ -125,13 +135,14 @@ begin
   q.count := q.count - 1;
 end;
 
-procedure PushAck(var q : AckQueue; k : Kind; s : Seq; p : boolean; e : Epoch);
+procedure PushAck(var q : AckQueue; k : Kind; s : Seq; p : boolean; l : Line);
 begin
   assert q.count < DEPTH "acknowledgment queue overflow";
   q.entry[q.count].kind := k;
   q.entry[q.count].seq := s;
   q.entry[q.count].pair := p;
-  q.entry[q.count].epoch := e;
+  q.entry[q.count].epoch := l.epoch;
+  q.entry[q.count].generation := l.generation;
   q.count := q.count + 1;
 end;
 
@@ -146,25 +157,27 @@ end;
 
 -- destination side
 -- Mark the write delivered only while its slot still holds it, so a late
--- copy of a released write never counts for its successor.
+-- copy of a released write, or of a write from before a core reset, never
+-- counts for its successor.
 procedure Deliver(l : Line);
 var index : 0..SLOTS-1;
 begin
   assert l.data = l.seq "line carries the data of another sequence";
   index := l.seq % SLOTS;
-  if slot[index].state != FREE & slot[index].data = l.seq then
+  if l.generation = generation & slot[index].state != FREE & slot[index].data = l.seq then
     slot[index].delivered := true;
   end;
 end;
 
 procedure Receive(var d : Destination; l : Line);
 begin
-  if !isundefined(d.epoch) & d.epoch = l.epoch then
+  if !isundefined(d.epoch) & d.epoch = l.epoch & d.generation = l.generation then
     assert Distance(d.last, l.seq) >= 1 & Distance(d.last, l.seq) <= SLOTS
       "line out of sequence order within its epoch";
   end;
   d.last := l.seq;
   d.epoch := l.epoch;
+  d.generation := l.generation;
   Deliver(l);
 end;
 
@@ -182,18 +195,20 @@ begin
   return true;
 end;
 
+-- A line from before a core reset may be flushed freely, because the writes
+-- that it followed are gone from the engine.
 procedure Answer(var q : AckQueue; l : Line; choice : 0..3; previous : boolean);
 begin
   switch choice
   case 0:
-    PushAck(q, CONFIRM, l.seq, false, l.epoch);
+    PushAck(q, CONFIRM, l.seq, false, l);
   case 1:
     if previous then
-      PushAck(q, CONFIRM, (l.seq + SEQS - 1) % SEQS, true, l.epoch);
+      PushAck(q, CONFIRM, (l.seq + SEQS - 1) % SEQS, true, l);
     end;
   case 2:
-    if InRange(l.seq) & HeldUpTo((l.seq + 1) % SEQS) then
-      PushAck(q, FLUSH, (l.seq + 1) % SEQS, false, l.epoch);
+    if l.generation != generation | (InRange(l.seq) & HeldUpTo((l.seq + 1) % SEQS)) then
+      PushAck(q, FLUSH, (l.seq + 1) % SEQS, false, l);
     end;
   case 3:
   end;
@@ -213,7 +228,10 @@ end;
 procedure TakeAck(a : Ack; stream : Path);
 var taken : boolean;
 begin
-  if stream != path | a.epoch != epoch then
+  cover "acknowledgment from before the reset names a new write"
+    a.generation != generation & stream = path & a.epoch = epoch & InRange(a.seq);
+  if stream != path | a.epoch != epoch
+     | (!NO_GENERATION & a.generation != generation) then
     return;
   end;
 
@@ -247,6 +265,8 @@ begin
     undefine slot[i].data;
     undefine slot[i].delivered;
   end;
+  generation := 0;
+  resets := 0;
   linkUp := true;
   linkFell := false;
   linkEvents := 0;
@@ -294,6 +314,7 @@ ruleset choice : 0..3 do
     l := primaryLines.entry[0];
     PopLine(primaryLines);
     previous := !isundefined(primaryEnd.epoch) & primaryEnd.epoch = l.epoch
+                & primaryEnd.generation = l.generation
                 & Distance(primaryEnd.last, l.seq) = 1;
     Receive(primaryEnd, l);
     Answer(primaryAcks, l, choice, previous);
@@ -332,6 +353,7 @@ ruleset choice : 0..2 do
   begin
     l.seq := primaryEnd.last;
     l.epoch := primaryEnd.epoch;
+    l.generation := primaryEnd.generation;
     l.data := primaryEnd.last;
     Answer(primaryAcks, l, choice, false);
   end;
@@ -343,6 +365,7 @@ ruleset choice : 0..2 do
   begin
     l.seq := alternateEnd.last;
     l.epoch := alternateEnd.epoch;
+    l.generation := alternateEnd.generation;
     l.data := alternateEnd.last;
     Answer(alternateAcks, l, choice, false);
   end;
@@ -359,6 +382,7 @@ ruleset choice : 0..3 do
     l := alternateLines.entry[0];
     PopLine(alternateLines);
     previous := !isundefined(alternateEnd.epoch) & alternateEnd.epoch = l.epoch
+                & alternateEnd.generation = l.generation
                 & Distance(alternateEnd.last, l.seq) = 1;
     Receive(alternateEnd, l);
     Answer(alternateAcks, l, choice, previous);
@@ -465,6 +489,36 @@ begin
   oldest := (oldest + 1) % SEQS;
 end;
 
+-- core reset
+-- Reset the engine alone. Lines not yet delivered are lost, and the
+-- acknowledgments in flight and the last answers of both destinations remain.
+-- The link keeps its state from here on, to bound the run time.
+rule "core reset"
+  resets < RESETS
+==>
+begin
+  resets := resets + 1;
+  linkEvents := LINK_EVENTS;
+  primaryLines.count := 0;
+  undefine primaryLines.entry;
+  alternateLines.count := 0;
+  undefine alternateLines.entry;
+  generation := (generation + 1) % GENERATIONS;
+  next := 0;
+  oldest := 0;
+  watermark := 0;
+  epoch := 0;
+  path := PRIMARY;
+  undefine reader;
+  returnPending := false;
+  for i : 0..SLOTS-1 do
+    slot[i].state := FREE;
+    undefine slot[i].data;
+    undefine slot[i].delivered;
+  end;
+  linkFell := false;
+end;
+
 -- properties
 invariant "watermark inside the outstanding range"
   UNSIGNED_WATERMARK
@@ -477,6 +531,7 @@ invariant "reader inside the outstanding range"
 invariant "nothing leaves on the primary egress after failover"
   forall i : 0..DEPTH-1 do
     i >= primaryLines.count | path = PRIMARY | primaryLines.entry[i].epoch != epoch
+    | primaryLines.entry[i].generation != generation
   end;
 
 liveness "every write is released"

@@ -47,6 +47,7 @@ $(addprefix model-,$(MODELS)): model-%: model/%.m
 	fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	  grep -A2 -E "error trace for the error|violated" $(MODEL_BUILD)/$*.log | head -4; \
-	  echo "model $*: FAIL after $$seconds s, trace in $(MODEL_BUILD)/$*.log"; exit 1; \
+	  grep "not hit" $(MODEL_BUILD)/$*.log; \
+	  echo "model $*: FAIL after $$seconds s, log in $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi; \
 	echo "model $*: pass in $$seconds s"

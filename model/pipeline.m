@@ -5,7 +5,7 @@ const
   SLOTS : 2;
   SEQS : 4;
   EPOCHS : 4;
-  LINES : 1;
+  LINES : 2;
 
   -- deliberate breakages, all false in the intended design
   NO_RECOMPARE : false;
@@ -15,6 +15,8 @@ const
   WRITE_IGNORES_READER : false;
   STALL_ON_EMPTY_PICK : false;
   KEEP_FAILOVER_CANDIDATE : false;
+  LOOKAHEAD_FULL : false;
+  CONFIRM_OVER_ISSUE : false;
 
 type
   Window : 0..WINDOWS-1;
@@ -33,6 +35,7 @@ type
     bank : Bank;
     line : LineIndex;
     snapshot : boolean;
+    seq : Seq;
   end;
 
   Tracker : record
@@ -243,7 +246,9 @@ var
   u : Window;
   s : Seq;
   b : Bank;
+  full : boolean;
   fire : boolean;
+  handed : boolean;
   issueBank : Bank;
   grant : array [Window] of boolean;
   take : boolean;
@@ -272,6 +277,26 @@ begin
     m.sramRead.valid := false;
   end;
 
+  -- reclaim: per bank arbiter over the registered candidates
+  for v : Window do
+    grant[v] := false;
+  end;
+  for bank : Bank do
+    found := false;
+    for k : Window do
+      u := (p.turn[bank] + k) % WINDOWS;
+      if !found & p.candidate[u].valid & p.candidate[u].bank = bank then
+        found := true;
+        grant[u] := true;
+        m.turn[bank] := (u + 1) % WINDOWS;
+        m.map[bank].returned := p.candidate[u].line;
+      end;
+    end;
+    if !found then
+      undefine m.map[bank].returned;
+    end;
+  end;
+
   -- issue: bank binding from the registered reader bank
   fire := false;
   if issueSel < WINDOWS then
@@ -284,24 +309,39 @@ begin
     else
       issueBank := 0;
     end;
-    fire := Outstanding(t) < SLOTS & !isundefined(p.map[issueBank].prefetch);
+    full := Outstanding(t) = SLOTS & !(LOOKAHEAD_FULL & grant[w]);
+    fire := !full & !isundefined(p.map[issueBank].prefetch);
   end;
   undefine m.sramWrite;
   m.sramWrite.valid := false;
   if fire then
     s := p.tracker[w].next;
-    assert p.tracker[w].slot[s % SLOTS].state = FREE "slot taken by two writes";
+    assert p.tracker[w].slot[s % SLOTS].state = FREE
+           | (LOOKAHEAD_FULL & grant[w] & p.candidate[w].seq % SLOTS = s % SLOTS)
+      "slot taken by two writes";
     assert Holders(p, issueBank, p.map[issueBank].prefetch) = 0 "line bound to two writes";
     m.tracker[w].slot[s % SLOTS].state := ISSUED;
     m.tracker[w].slot[s % SLOTS].bank := issueBank;
     m.tracker[w].slot[s % SLOTS].line := p.map[issueBank].prefetch;
     m.tracker[w].slot[s % SLOTS].snapshot := false;
+    m.tracker[w].slot[s % SLOTS].seq := s;
     m.tracker[w].next := (s + 1) % SEQS;
     m.sramWrite.valid := true;
     m.sramWrite.bank := issueBank;
     m.sramWrite.line := p.map[issueBank].prefetch;
     m.sramWrite.window := w;
     m.sramWrite.seq := s;
+  end;
+
+  -- watermark cover from the registered watermark, ahead of the confirms
+  for v : Window do
+    t := p.tracker[v];
+    for i : SlotIndex do
+      s := (t.oldest + i) % SEQS;
+      if i < Outstanding(t) & t.slot[s % SLOTS].state = ISSUED & Covered(t, s) then
+        m.tracker[v].slot[s % SLOTS].state := FLUSHED;
+      end;
+    end;
   end;
 
   -- acknowledgment update cycle, epoch and path compared again
@@ -312,8 +352,14 @@ begin
       take := NO_RECOMPARE | (t.epoch = p.decoded[stream].epoch & t.path = stream);
       if take & p.decoded[stream].kind = CONFIRM then
         for i : SlotIndex do
-          if p.decoded[stream].mask[i] & t.slot[i].state = ISSUED then
-            assert InRange(t, p.decoded[stream].seq) "confirm lands on a later write";
+          cover "duplicate confirm meets the reissue of its slot"
+            p.decoded[stream].mask[i] & !InRange(t, p.decoded[stream].seq)
+            & fire & issueSel = w & t.next % SLOTS = i;
+          -- Confirm only a slot that was issued before this edge and is not
+          -- covered at it, so that release, issue and cover all win.
+          if p.decoded[stream].mask[i] & m.tracker[w].slot[i].state = ISSUED
+             & (CONFIRM_OVER_ISSUE | t.slot[i].state = ISSUED) then
+            assert m.tracker[w].slot[i].seq = p.decoded[stream].seq "confirm marks another write";
             m.tracker[w].slot[i].state := CONFIRMED;
             if stream = ALTERNATE then
               m.tracker[w].slot[i].snapshot := false;
@@ -337,46 +383,21 @@ begin
     end;
   end;
 
-  -- watermark cover from the registered watermark
-  for v : Window do
-    t := p.tracker[v];
-    for i : SlotIndex do
-      s := (t.oldest + i) % SEQS;
-      if i < Outstanding(t) & t.slot[s % SLOTS].state = ISSUED & Covered(t, s)
-         & m.tracker[v].slot[s % SLOTS].state = ISSUED then
-        m.tracker[v].slot[s % SLOTS].state := FLUSHED;
-      end;
-    end;
-  end;
-
-  -- reclaim: per bank arbiter over the registered candidates
-  for v : Window do
-    grant[v] := false;
-  end;
-  for bank : Bank do
-    found := false;
-    for k : Window do
-      u := (p.turn[bank] + k) % WINDOWS;
-      if !found & p.candidate[u].valid & p.candidate[u].bank = bank then
-        found := true;
-        grant[u] := true;
-        m.turn[bank] := (u + 1) % WINDOWS;
-        m.map[bank].returned := p.candidate[u].line;
-      end;
-    end;
-    if !found then
-      undefine m.map[bank].returned;
-    end;
-  end;
+  -- release of the granted slots, which wins over issue and confirm
   for v : Window do
     if grant[v] then
       s := p.candidate[v].seq;
       assert p.tracker[v].slot[s % SLOTS].state != FREE "slot released twice";
       assert !p.tracker[v].slot[s % SLOTS].snapshot "snapshot write reclaimed before it was sent";
-      m.tracker[v].slot[s % SLOTS].state := FREE;
-      undefine m.tracker[v].slot[s % SLOTS].bank;
-      undefine m.tracker[v].slot[s % SLOTS].line;
-      undefine m.tracker[v].slot[s % SLOTS].snapshot;
+      -- keep a slot that this edge's issue took over
+      handed := fire & issueSel = v & p.tracker[v].next % SLOTS = s % SLOTS;
+      if !handed then
+        m.tracker[v].slot[s % SLOTS].state := FREE;
+        undefine m.tracker[v].slot[s % SLOTS].bank;
+        undefine m.tracker[v].slot[s % SLOTS].line;
+        undefine m.tracker[v].slot[s % SLOTS].snapshot;
+        undefine m.tracker[v].slot[s % SLOTS].seq;
+      end;
       m.tracker[v].oldest := (s + 1) % SEQS;
       if v = 0 & !isundefined(p.lastRead) & p.lastRead = s then
         undefine m.lastRead;
@@ -387,21 +408,28 @@ begin
     end;
   end;
 
-  -- reclaim candidates for the next cycle
+  -- reclaim candidates for the next cycle, the slot after oldest when granted
   -- Drop the candidate in the failover cycle. It was checked against the
   -- primary path, and granting it would move oldest past the reader pointers
   -- just set, after which their serial compare reads them as ahead.
   for v : Window do
     t := p.tracker[v];
     undefine m.candidate[v];
-    m.candidate[v].valid := Outstanding(t) > 0 & Reclaimable(t, t.oldest)
-      & (t.path = PRIMARY | RECLAIM_PASSES_READER | Distance(t.oldest, t.rq) > 0)
-      & (RECLAIM_TWICE | !grant[v])
+    if grant[v] & !RECLAIM_TWICE then
+      s := (t.oldest + 1) % SEQS;
+      m.candidate[v].valid := Outstanding(t) > 1 & Reclaimable(t, s)
+        & (t.path = PRIMARY | RECLAIM_PASSES_READER | Distance(t.oldest, t.rq) > 1);
+    else
+      s := t.oldest;
+      m.candidate[v].valid := Outstanding(t) > 0 & Reclaimable(t, s)
+        & (t.path = PRIMARY | RECLAIM_PASSES_READER | Distance(t.oldest, t.rq) > 0);
+    end;
+    m.candidate[v].valid := m.candidate[v].valid
       & (KEEP_FAILOVER_CANDIDATE | t.path = ALTERNATE | t.linkQ);
     if m.candidate[v].valid then
-      m.candidate[v].seq := t.oldest;
-      m.candidate[v].bank := t.slot[t.oldest % SLOTS].bank;
-      m.candidate[v].line := t.slot[t.oldest % SLOTS].line;
+      m.candidate[v].seq := s;
+      m.candidate[v].bank := t.slot[s % SLOTS].bank;
+      m.candidate[v].line := t.slot[s % SLOTS].line;
     end;
   end;
 
@@ -410,6 +438,9 @@ begin
     if !isundefined(p.map[bank].returned) then
       assert !p.map[bank].free[p.map[bank].returned] "line returned twice";
       m.map[bank].free[p.map[bank].returned] := true;
+      -- Forget the data of a returned line, so that a read which reaches a
+      -- line already back in the free vector fails.
+      undefine m.sram[bank][p.map[bank].returned];
     end;
     undefine m.map[bank].first;
     undefine m.map[bank].second;
