@@ -5,6 +5,7 @@ module dma_counters #(
 ) (
     input  wire               clk,
     input  wire               rst,
+    input  wire               scan_en,
 
     input  wire               accept,
     input  wire               sent,
@@ -57,8 +58,22 @@ module dma_counters #(
         end
     end
 
+    // Run the counters' clock only in cycles that add
+    wire count_enable;
+    wire gated_clk;
+
+    assign count_enable = rst | accept_held | sent_held | (|ack_drop_held) | (|failover_held) | bad_write_held |
+                          (|corrected_held);
+
+    dma_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     // Add
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (rst) begin
             lines_in       <= 32'd0;
             lines_replayed <= 32'd0;

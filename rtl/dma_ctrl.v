@@ -213,6 +213,7 @@ module dma_ctrl #(
     dma_free_map u_free_bank0 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .take         (take[0]),
         .return_valid (return_valid[0]),
         .return_line  (return_line[7:0]),
@@ -224,6 +225,7 @@ module dma_ctrl #(
     dma_free_map u_free_bank1 (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .take         (take[1]),
         .return_valid (return_valid[1]),
         .return_line  (return_line[15:8]),

@@ -3,6 +3,7 @@
 module dma_free_map (
     input  wire       clk,
     input  wire       rst,
+    input  wire       scan_en,
     input  wire       take,
     input  wire       return_valid,
     input  wire [7:0] return_line,
@@ -21,6 +22,27 @@ module dma_free_map (
     reg  [63:0]  second_index;
     reg          last_valid;
     reg  [7:0]   last_line;
+
+    // Run the map's clock only while it can change
+    // A take, a return or a pick changes the vector, the prefetched line or the count at this edge, and
+    // the stage registers follow the vector one edge later.
+    wire pick;
+    reg  settle;
+    wire enable;
+    wire gated_clk;
+
+    always @(posedge clk) begin
+        settle <= rst | take | return_valid | pick;
+    end
+
+    assign enable = rst | take | return_valid | pick | settle;
+
+    dma_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
 
     // Stage 1: lowest two free lines of every group of 16
     reg  [15:0]  group_free;
@@ -49,7 +71,7 @@ module dma_free_map (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (rst) begin
             first_valid  <= 16'd0;
             second_valid <= 16'd0;
@@ -59,7 +81,7 @@ module dma_free_map (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         first_index  <= next_first_index;
         second_index <= next_second_index;
     end
@@ -71,7 +93,6 @@ module dma_free_map (
     reg         skip;
     wire        pick_any;
     wire [7:0]  pick_line;
-    wire        pick;
 
     always @* begin
         pick_group = 4'd0;
@@ -102,7 +123,7 @@ module dma_free_map (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (rst) begin
             free <= {256{1'b1}};
         end else begin
@@ -111,7 +132,7 @@ module dma_free_map (
     end
 
     // Prefetched line and count of lines not held by a write
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (rst) begin
             line_valid <= 1'b0;
             last_valid <= 1'b0;
@@ -123,7 +144,7 @@ module dma_free_map (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (rst) begin
             line      <= 8'd0;
             last_line <= 8'd0;

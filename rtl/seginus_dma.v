@@ -312,6 +312,7 @@ module seginus_dma #(
     ) u_counters (
         .clk             (clk),
         .rst             (core_reset),
+        .scan_en         (scan_en),
         .accept          (accept),
         .sent            (sent),
         .ack_drop_count  (ack_drop_count),
@@ -379,6 +380,9 @@ module seginus_dma #(
         .captured          (status_captured)
     );
 
+    // Show the core's generation as soon as its status copy says it is ready
+    wire [3:0] status_generation = status_copy[STATUS_BITS-1] ? status_copy[STATUS_BITS-2 -: 4] : fabric_generation;
+
     // Event crossing: failover, acknowledgment drop, bad write, return
     wire [3:0] fabric_event;
 
@@ -430,7 +434,7 @@ module seginus_dma #(
         .path_alt        (status_copy[192 +: WINDOWS]),
         .return_pending  (status_copy[192 + WINDOWS +: WINDOWS]),
         .core_ready      (status_copy[STATUS_BITS-1]),
-        .generation      (fabric_generation),
+        .generation      (status_generation),
         .event_in        (fabric_event)
     );
 
