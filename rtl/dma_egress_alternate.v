@@ -60,9 +60,11 @@ module dma_egress_alternate #(
 
     // Gate the pipeline and buffer while nothing moves
     wire gated_clk;
+    // Keep the clock on while a line is offered, so that ae_ready reaches only flops and not the root gate,
+    // whose early clock would leave the port's input budget no time
     dma_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst | rd_valid | access_valid | sram_valid | read_valid | syndrome_valid | correct_valid | sent),
+        .enable      (rst | rd_valid | access_valid | sram_valid | read_valid | syndrome_valid | correct_valid | ae_valid),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -199,14 +201,20 @@ module dma_egress_alternate #(
     end
 
     // Keep room for every read that the reader may start before it sees this flop
+    // Both outcomes are formed ahead of ae_ready, which then only selects one, because the port's input
+    // budget leaves no time for the count arithmetic behind it.
     wire [2:0] in_flight_next = {2'd0, rd_valid} + {2'd0, access_valid} + {2'd0, sram_valid} +
                                 {2'd0, read_valid} + {2'd0, syndrome_valid};
+    wire [4:0] count_drain    = count + {4'd0, correct_valid & ~store_empty} - {4'd0, ~store_empty};
+    wire [4:0] count_hold     = count + {4'd0, correct_valid};
+    wire       room_drain     = ({1'b0, count_drain} + {3'd0, in_flight_next}) <= 6'd10;
+    wire       room_hold      = ({1'b0, count_hold} + {3'd0, in_flight_next}) <= 6'd10;
 
     always @(posedge gated_clk) begin
         if (rst) begin
             ae_room <= 1'b1;
         end else begin
-            ae_room <= ({1'b0, count_next} + {3'd0, in_flight_next}) <= 6'd10;
+            ae_room <= output_load ? room_drain : room_hold;
         end
     end
 

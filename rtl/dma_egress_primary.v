@@ -34,13 +34,11 @@ module dma_egress_primary (
     reg  [1:0]             read_pointer;
     reg  [1:0]             count;
 
-    wire taken = pe_valid & pe_ready;
-
     // Gate the buffer while nothing enters or leaves
     wire gated_clk;
     dma_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst | push | taken),
+        .enable      (rst | push | pe_valid),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
