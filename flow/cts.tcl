@@ -70,6 +70,17 @@ foreach entry $macro_clocks {
     dict lappend groups $key [list $iterm $x $y]
 }
 
+# Move a buffer next to the driver of a net
+proc place_beside_driver {buffer net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            $buffer setLocation $x $y
+            return
+        }
+    }
+}
+
 # Arrival at a pin at the slow corner
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -85,9 +96,10 @@ proc group_arrival {members} {
     return [expr {$sum / [llength $members]}]
 }
 
-# Give each group a buffer in its channel, fed from the tree net of its own gated clock that brings
-# the group nearest the mean register latency at the slow corner. The closest few by estimate are
-# tried and timed.
+# Give each group a buffer fed from the tree net of its own gated clock that brings the group nearest
+# the mean register latency at the slow corner. The closest few by estimate are tried and timed. Each
+# buffer stands beside the driver of its net and drives the long wire to its channel itself, because
+# every ICG size has the same 92 fF limit, which the twelve wires overran when they hung on the gate.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set target [mean_clock_arrival clk $setup_corner]
@@ -136,12 +148,14 @@ dict for {key members} $groups {
     }
 
     # Time each candidate and keep the best
+    set buffer [$input getInst]
     set best ""
     set best_error 1e9
     foreach candidate $candidates {
         set net [lindex $candidate 1]
         $input disconnect
         $input connect $net
+        place_beside_driver $buffer $net
         estimate_parasitics -placement
         set error [expr {abs([group_arrival $members] - $target)}]
         if {$error < $best_error} {
@@ -151,6 +165,7 @@ dict for {key members} $groups {
     }
     $input disconnect
     $input connect $best
+    place_beside_driver $buffer $best
     estimate_parasitics -placement
     puts $out [format "group %d: %d SRAMs from %s, mean %.1f ps" $group_index [llength $members] [$best getName] [group_arrival $members]]
     incr group_index
@@ -169,6 +184,214 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree_summary.rpt
 report_slack cts_before_repair
+
+# Follow a scan net through buffers and inverter pairs to the scan inputs and scan outputs it reaches
+proc follow_scan {block net} {
+    global scan_out_port
+    set pending [list $net]
+    set found {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# List a chain's flops from its scan input to its scan output
+proc trace_chain {block index} {
+    global scan_in_port
+    set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+    set order {}
+    while 1 {
+        set found [follow_scan $block $net]
+        if {[llength $found] != 1} {
+            error "scan chain $index: [llength $found] ends follow [$net getName]"
+        }
+        lassign [lindex $found 0] kind object
+        if {$kind eq "port"} {
+            return $order
+        }
+        lappend order $object
+        set net [[$object findITerm QN] getNet]
+    }
+}
+
+# The buffer input or port on a chain's last output that leads only to its scan output
+proc chain_exit {net} {
+    global scan_out_port
+    foreach bterm [$net getBTerms] {
+        if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set next [[$inst findITerm Y] getNet]
+        while {[llength [$next getBTerms]] == 0 && [llength [$next getITerms]] == 2} {
+            set load ""
+            foreach other [$next getITerms] {
+                if {[$other isInputSignal]} {
+                    set load [$other getInst]
+                }
+            }
+            if {$load eq "" || ![regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+                break
+            }
+            set next [[$load findITerm Y] getNet]
+        }
+        if {[llength [$next getITerms]] == 1 && [llength [$next getBTerms]] == 1
+            && [string match "$scan_out_port\\\[*" [[lindex [$next getBTerms] 0] getName]]} {
+            return $iterm
+        }
+    }
+    error "no lone way to a scan output from [$net getName]"
+}
+
+# Late arrival at a flop's clock pin at the slow corner
+proc flop_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Manhattan distance between two instances, in database units
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Pick the flop of a chain nearest a given one whose clock arrives near the mean
+proc near_mean_flop {order end mean exclude} {
+    global chain_end_skew synchronizer_first_stage
+    set best ""
+    set best_distance 1e12
+    foreach inst [lrange $order 1 end-1] {
+        if {$inst in $exclude || [string match $synchronizer_first_stage [$inst getName]]} {
+            continue
+        }
+        if {abs([flop_arrival $inst] - $mean) > $chain_end_skew} {
+            continue
+        }
+        set gap [distance $inst $end]
+        if {$gap < $best_distance} {
+            set best $inst
+            set best_distance $gap
+        }
+    }
+    return $best
+}
+
+# Start and end every scan chain on a flop whose clock arrives near its clock's mean. The scan ports
+# make both ends port registers, and sign-off holds those to 5% of the period from the mean. The mean
+# here is of late arrivals, whose gaps run about 5% wider than sign-off's midway ones.
+set chain_report [open $report_dir/cts_scan_chain_ends.rpt w]
+set means [dict create]
+set flop_clock [dict create]
+foreach clock $scan_clock_ports {
+    set sum 0.0
+    set count 0
+    foreach inst [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+            continue
+        }
+        dict set flop_clock [string map {\\ ""} [get_full_name $inst]] $clock
+        set pin [get_pins [string map {[ \\[ ] \\]} [get_full_name $inst]]/CLK]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    dict set means $clock [expr {$sum / $count}]
+}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set order [trace_chain $block $index]
+    set clock [dict get $flop_clock [string map {\\ ""} [[lindex $order 0] getName]]]
+    set mean [dict get $means $clock]
+    set head [lindex $order 0]
+    set tail [lindex $order end]
+
+    # Move a flop near the mean to the head
+    if {abs([flop_arrival $head] - $mean) > $chain_end_skew} {
+        set pick [near_mean_flop $order $head $mean {}]
+        if {$pick eq ""} {
+            error "scan chain $index has no flop within $chain_end_skew ps of the $clock mean"
+        }
+        set position [lsearch -exact $order $pick]
+        set after [lindex $order [expr {$position + 1}]]
+        set feed [[$head findITerm SI] getNet]
+        set pick_feed [[$pick findITerm SI] getNet]
+        set after_feed [[$after findITerm SI] getNet]
+        foreach {inst net} [list $pick $feed $head $after_feed $after $pick_feed] {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $net
+        }
+        puts $chain_report [format "chain %d head %s %.1f ps replaced by %s %.1f ps, mean %.1f ps" $index \
+            [$head getName] [flop_arrival $head] [$pick getName] [flop_arrival $pick] $mean]
+        set order [trace_chain $block $index]
+    }
+
+    # Move a flop near the mean to the tail
+    set tail [lindex $order end]
+    if {abs([flop_arrival $tail] - $mean) > $chain_end_skew} {
+        set pick [near_mean_flop $order $tail $mean [list [lindex $order 0]]]
+        if {$pick eq ""} {
+            error "scan chain $index has no flop within $chain_end_skew ps of the $clock mean"
+        }
+        set position [lsearch -exact $order $pick]
+        set after [lindex $order [expr {$position + 1}]]
+        set pick_feed [[$pick findITerm SI] getNet]
+        set exit_pin [chain_exit [[$tail findITerm QN] getNet]]
+        $exit_pin disconnect
+        $exit_pin connect [[$pick findITerm QN] getNet]
+        foreach {inst net} [list $pick [[$tail findITerm QN] getNet] $after $pick_feed] {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $net
+        }
+        puts $chain_report [format "chain %d tail %s %.1f ps replaced by %s %.1f ps, mean %.1f ps" $index \
+            [$tail getName] [flop_arrival $tail] [$pick getName] [flop_arrival $pick] $mean]
+        set order [trace_chain $block $index]
+    }
+    set chains($index) [list $clock $order]
+    puts $chain_report [format "chain %d %s ends %.1f and %.1f ps, mean %.1f ps" $index $clock \
+        [flop_arrival [lindex $order 0]] [flop_arrival [lindex $order end]] $mean]
+}
+close $chain_report
+
+# Write the chain report anew in the stitch step's form
+set out [open $report_dir/scan_chains.rpt w]
+puts $out "# chain clock length parity scan_in scan_out; then position, inversions to QN, flop"
+puts $out "# Every SDFH inverts from SI to QN, so scan_out carries scan_in inverted once a flop."
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    lassign $chains($index) clock order
+    set length [llength $order]
+    puts $out [format "chain %d %s %d %s %s\[%d\] %s\[%d\]" $index $clock $length \
+        [expr {$length % 2 ? "odd" : "even"}] $scan_in_port $index $scan_out_port $index]
+    set position 0
+    foreach inst $order {
+        puts $out [format "  %d %d %s" $position [expr {$position + 1}] [$inst getName]]
+        incr position
+    }
+}
+close $out
 
 # Repair setup and hold
 repair_slack $slew_margin

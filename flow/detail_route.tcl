@@ -10,6 +10,15 @@ set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clo
 detailed_route -output_drc $report_dir/droute_drc.rpt -or_seed $route_seed -verbose 1 \
     -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end]
 
+# Repair setup on the extracted routes, with the margin that the kit update needs, and route the
+# changes. Every net is extracted exactly, as the later stages extract. Hold is repaired only where
+# it fails: a hold margin here pads thousands of ends that the extracted routes already meet.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+repair_routed_timing -setup_margin $setup_margin -hold_margin 0 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
+    -route_args [list -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end]]
+
 # Count what the router left
 detailed_route -check_only -output_drc $report_dir/droute_check.rpt
 set violations 0

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file dirname [info script]]/settings.tcl
-open_stage $build_dir/9_route.odb
+open_stage $build_dir/10_vtswap.odb
 set_thread_count $late_thread_count
 read_timing
 set block [ord::get_db_block]

@@ -63,12 +63,23 @@ set pin_layers_vertical {M5 M7}
 set pin_edge_margin 3.0
 
 # Power grid
+# Supply comes in at bumps on the M9 straps, each rail on a 50 um pitch, and the SRAMs draw most of
+# it. Nine M9 pitches make one bump pitch, so both rails' bumps land on straps (VSS half a bump pitch
+# over), and a 16 um pad covers three straps of its rail. M8 runs at the densest pitch that keeps the
+# wide-metal spacing between the rails. Narrow landing straps on the M8 pitch give every channel
+# between SRAM columns two rail stacks of each net, where one left its far rows 20 mV down. The rail
+# stacks are two cuts wide, so that they block no more tracks than half as many at four.
 set rail_width 0.018
 set strap_width 1.6
-set strap_pitch 21.6
-set strap_offset 5.4
-set landing_width 0.544
-set rail_via_columns 4
+set strap_pitch 5.4
+set strap_offset 2.7
+set top_strap_pitch 5.556
+set top_strap_offset 4.0
+set landing_width 0.288
+set landing_pitch 5.4
+set landing_offset 2.928
+set rail_via_columns 2
+set macro_via_columns 4
 set stack_cut_pitch 0.078
 set upper_cut_pitch 0.114
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -81,6 +92,7 @@ set scan_out_port scan_out
 set scan_clock_ports {clk hclk}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set synchronizer_first_stage {*stage1*}
+set chain_end_skew 15
 set plain_sequential_pattern {^(DFF|DHL|DLL)}
 
 # Global placement
@@ -113,10 +125,19 @@ set macro_hold_margin 50
 set route_signal_layers {M2 M7}
 set route_clock_layers {M4 M7}
 set antenna_ratio_margin 10
-set route_slew_margin 25
+# The SRAM write data nets run from the middle band to both banks, and their far hold buffers routed
+# to half as much slew again as their global routes showed
+set route_slew_margin 40
 
-# Detailed route and finish
+# Detailed route
 set route_seed 1
+
+# Threshold swap: slack in ps beyond the setup margin that a cell needs in each round
+set vt_swap_steps {120 50 20}
+# Keep swapped outputs 10% under the libraries' 320 ps slew limit at SS
+set vt_swap_max_slew 288
+
+# Finish
 set filler_masters {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t}
 
 # Stage helpers
@@ -201,6 +222,17 @@ proc repair_slack {slew_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
     unset_clock_uncertainty -hold $pins
+    repair_scan_enable $slew_margin
+}
+
+# Repair the scan enable tree. Both modes hold scan_en by case analysis, and the timer computes no
+# slew on a constant net, so repair sees its tree only with the case taken off. The constraints are
+# read again after it.
+proc repair_scan_enable {slew_margin} {
+    global scan_enable_port sdc_file cap_margin repair_max_utilization
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+    read_sdc $sdc_file
 }
 
 proc open_stage {checkpoint} {

@@ -11,9 +11,10 @@ CHECKS_MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.v) $(CHECKS_LAYOUT)/place.v)
 CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def) $(CHECKS_LAYOUT)/place.def)
 
-.PHONY: scan-shift scan-shift-cases xprop xprop-cases slvt slvt-cases idle-power idle-power-cases own-checks
+.PHONY: scan-shift scan-shift-cases xprop xprop-cases slvt slvt-cases idle-power idle-power-cases port-skew \
+	port-skew-cases own-checks
 
-own-checks: scan-shift xprop slvt idle-power
+own-checks: scan-shift xprop slvt idle-power port-skew
 
 $(CHECKS_CELLS): scripts/scan_shift_cells.py
 	python3 scripts/scan_shift_cells.py --models $(CHECKS_CELL_MODELS) --out $@
@@ -104,4 +105,21 @@ idle-power-cases:
 	@for case in $(wildcard tests/cases/idle_power/*.log); do \
 		python3 scripts/idle_power.py --from-log $$case && { echo "idle-power case $$case: passed"; exit 1; }; \
 		echo "idle-power case $$case: failed as it must"; \
+	done
+
+# Clock insertion delay and port register skew at the slow corner
+SKEW_LAYOUT ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.odb) $(CHECKS_LAYOUT)/6_place.odb)
+SKEW_SPEF ?=
+SKEW_WORK ?= $(CHECKS_WORK)/port_skew
+SKEW_LIMITS := --limits signoff/$(FLOW_DESIGN).limits.toml
+
+port-skew:
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/port_skew.py --layout $(SKEW_LAYOUT) --spef "$(SKEW_SPEF)" \
+		--sdc $(FLOW_SDC) --timer "$(PNR)" --threads $(THREADS) --report $(SKEW_WORK)/arrivals.rpt \
+		$(SKEW_LIMITS) --pending signoff/pending
+
+port-skew-cases:
+	@for case in $(wildcard tests/cases/port_skew/*.rpt); do \
+		python3 scripts/port_skew.py --from-report --report $$case $(SKEW_LIMITS) && { echo "port-skew case $$case: passed"; exit 1; }; \
+		echo "port-skew case $$case: failed as it must"; \
 	done
