@@ -106,6 +106,9 @@ set route_adjustment 0.25
 set setup_corner SS
 set hold_corner FF
 set setup_margin 20
+# The repair on the routed design reads its own extraction, which showed setup about 6 ps better than
+# the extraction of the later stages (route-c8: +22.0 against +15.7 ps), so it aims that much higher
+set routed_setup_margin 28
 set slew_margin 10
 set cap_margin 10
 set repair_max_utilization 75
