@@ -68,13 +68,13 @@
       "+test=workload +seed=1",
       "+test=idle +seed=2",
       "+test=failover +seed=3",
-      "+test=ack_race +seed=4",
-      "+test=watermark_wrap +seed=5",
+      "+test=ack_race,duplicate_confirm,coalesced_confirm +seed=4,13,14",
+      "+test=watermark_wrap,flush_boundary +seed=5,18",
       "+test=return_relink +seed=6",
-      "+test=dense_reclaim +seed=7",
-      "+test=failover_load +seed=8",
-      "+test=registers +seed=9",
-      "+test=reset_core +seed=10 +verilator+rand+reset+2",
+      "+test=dense_reclaim,bank_collision +seed=7,16",
+      "+test=failover_load,ecc_inject +seed=8,19",
+      "+test=registers,irq_merge +seed=9,17",
+      "+test=reset_core,generation +seed=10,15 +verilator+rand+reset+2",
       "+test=reset_fabric +seed=11 +verilator+rand+reset+2",
       "+test=reset_both +seed=12 +verilator+rand+reset+2"
     ],

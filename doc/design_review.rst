@@ -7,6 +7,11 @@ that could be shown with a failing case is listed here with its fix and with
 the test or run that covers it. Testbench runs are named by their ``+test``
 argument (see the run list in ``design.json``).
 
+Items R14 to R19 come from a second check of the plan, made after the RTL was
+written. Each was run on the design as it stood. Only R16 failed there and
+led to a change of the design; the others were already prevented and now have
+a directed run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -125,3 +130,62 @@ argument (see the run list in ``design.json``).
        restructure with incremental placement and routing), and the frozen
        floorplan leaves room for it.
      - The ECO's own sign-off run
+   * - R14
+     - A duplicate confirm of a full window's oldest write passed the range
+       check, the write was released and its slot issued to the next write,
+       and the duplicate's mask then confirmed that new write, which a
+       failover would not replay.
+     - Serious
+     - Already prevented in the design: the full flag is registered, so a
+       released slot is issued one edge later at the earliest, and a confirm
+       moves only a slot issued before its update edge. The specification
+       now gives the reason.
+     - ``duplicate_confirm`` (duplicate swept over every edge offset, then a
+       failover); the pipeline model, which fails with ``LOOKAHEAD_FULL``
+       or ``CONFIRM_OVER_ISSUE``
+   * - R15
+     - A range check on one sequence per acknowledgment let a coalesced
+       confirm that repeated released sequences confirm the later writes in
+       their slots, or dropped a confirm whose first sequence was already
+       released.
+     - Serious
+     - Already prevented in the design: each sequence that a bitmap bit
+       names is checked on its own, only those inside the outstanding range
+       are applied, and a confirm is dropped only when none is inside.
+     - ``coalesced_confirm``
+   * - R16
+     - After a core reset alone, acknowledgments still in the crossbar
+       matched the new writes, which again start at sequence 0 and epoch 0,
+       and confirmed them before delivery.
+     - Serious
+     - A 4-bit reset generation, held in the fabric domain and advanced at
+       each delivery to a core that has been in reset, is carried in every
+       egress header and checked in every acknowledgment. After a reset of
+       both domains the crossbar must drain old acknowledgments first.
+     - ``generation``; the message model, which fails with
+       ``NO_GENERATION``
+   * - R17
+     - Reclaim advanced a window's pointer when it offered a slot, so an
+       offer that lost the bank arbitration was never made again, its line
+       never came back and ingress stalled at that slot for ever.
+     - Serious
+     - Already prevented in the design: a window's oldest sequence advances
+       only on a grant, and a losing window offers the same slot again.
+     - ``bank_collision``
+   * - R18
+     - Two events of one kind in adjacent core cycles flipped the toggle
+       twice within one fabric cycle, so the fabric saw no change and no
+       interrupt was raised.
+     - Serious
+     - Already prevented in the design: each event kind has a pending bit,
+       and its toggle flips only once the fabric's reference shows the last
+       flip, so events in between are merged.
+     - ``irq_merge``
+   * - R19
+     - A watermark that includes its own sequence covered the next write
+       once the flushed writes were released, and one that excludes it could
+       not flush the whole outstanding range.
+     - Serious
+     - Already settled in the specification: the watermark is the first
+       unflushed sequence and a flush may name the next sequence.
+     - ``flush_boundary``

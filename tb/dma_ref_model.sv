@@ -15,6 +15,9 @@ package dma_ref_model_pkg;
   // Any sequence further back than this from a window's next sequence is certainly released
   localparam int RELEASED_DISTANCE = WINDOW_SLOTS + PIPELINE_SLACK;
 
+  // A data lane that starts with this mark is stored with the bits it names inverted (see tb/models)
+  localparam bit [39:0] ERROR_MARK = 40'hECC0DDBEEF;
+
   localparam int ACK_DROPPED = 0;
   localparam int ACK_TAKEN = 1;
   localparam int ACK_UNSURE = 2;
@@ -31,6 +34,18 @@ package dma_ref_model_pkg;
     bit         acked;
   } write_t;
 
+  // Bits that the memory model inverts when it stores a data lane
+  function automatic bit [63:0] lane_flips(bit [63:0] lane);
+    bit [63:0] flips;
+    flips = '0;
+    if (lane[63:24] == ERROR_MARK) begin
+      flips[lane[5:0]] = 1'b1;
+      if (lane[16])
+        flips[lane[13:8]] = ~flips[lane[13:8]];
+    end
+    return flips;
+  endfunction
+
   class dma_ref_model;
 
     int         windows;
@@ -43,6 +58,8 @@ package dma_ref_model_pkg;
     bit [15:0]  next_seq[MAX_WINDOWS];
     bit [7:0]   epoch[MAX_WINDOWS];
     bit         alternate[MAX_WINDOWS];
+    bit [3:0]   generation;
+    bit         generation_known;
     int         failovers[MAX_WINDOWS];
     int         accepted[MAX_WINDOWS];
 
@@ -67,6 +84,8 @@ package dma_ref_model_pkg;
     longint     acks_unsure;
     longint     failover_count;
     longint     bad_writes;
+    longint     ecc_corrected;
+    longint     lines_poisoned;
 
     function new(int window_count);
       windows = window_count;
@@ -91,6 +110,7 @@ package dma_ref_model_pkg;
 
     // Clear the core state, as a core reset does
     function void core_reset();
+      generation_known = 0;
       writes.delete();
       primary_list.delete();
       for (int w = 0; w < MAX_WINDOWS; w++) begin
@@ -110,6 +130,26 @@ package dma_ref_model_pkg;
       acks_unsure = 0;
       failover_count = 0;
       bad_writes = 0;
+      ecc_corrected = 0;
+      lines_poisoned = 0;
+    endfunction
+
+    // Take the core's generation from STATUS once CORE_READY reads 1, unless lines have shown it
+    function void status_generation(bit [3:0] value, string context_text);
+      if (generation_known && value != generation)
+        error($sformatf("%s: STATUS.GENERATION reads %0d while the lines carry %0d", context_text, value,
+                        generation));
+      else
+        generation = value;
+      generation_known = 1;
+    endfunction
+
+    // Until STATUS is read after a core reset, the first line shows the generation
+    function void line_generation(bit [127:0] header);
+      if (!generation_known) begin
+        generation = header[124:121];
+        generation_known = 1;
+      end
     endfunction
 
     // Core copy of the translation offsets
@@ -219,12 +259,13 @@ package dma_ref_model_pkg;
       h[83:76] = line_epoch;
       h[99:84] = x.seq;
       h[119:100] = x.tag;
+      h[124:121] = generation;
       return h;
     endfunction
 
     function string line_text(bit [127:0] header);
-      return $sformatf("window %0d seq %0d epoch %0d addr %h path %0d", header[75:72], header[99:84],
-                       header[83:76], header[63:0], header[71]);
+      return $sformatf("window %0d seq %0d epoch %0d generation %0d addr %h path %0d", header[75:72],
+                       header[99:84], header[83:76], header[124:121], header[63:0], header[71]);
     endfunction
 
     // A write may miss the primary egress only if its window failed over after it was taken
@@ -238,6 +279,7 @@ package dma_ref_model_pkg;
       int found;
       bit [127:0] expected;
       w = header[75:72];
+      line_generation(header);
       found = -1;
       for (int i = 0; i < primary_list.size(); i++) begin
         write_t x;
@@ -273,18 +315,41 @@ package dma_ref_model_pkg;
       int index;
       bit [127:0] expected;
       bit [127:0] expected_other;
+      bit [511:0] data_mask;
+      bit         poison;
+      int         corrected;
       w = header[75:72];
       lines_replayed++;
+      line_generation(header);
       if (w >= windows || replay_list[w].size() == 0) begin
         error($sformatf("unexpected line on the alternate egress: %s", line_text(header)));
         return;
       end
       index = replay_list[w].pop_front();
+
+      // Expect a lane stored with one inverted bit corrected and a lane with two to poison the line
+      data_mask = '1;
+      poison = 0;
+      corrected = 0;
+      for (int lane = 0; lane < 8; lane++)
+        case ($countones(lane_flips(writes[index].data[64 * lane +: 64])))
+          1: corrected++;
+          2: begin
+            poison = 1;
+            data_mask[64 * lane +: 64] = '0;
+          end
+          default: ;
+        endcase
+      ecc_corrected += corrected;
+      lines_poisoned += poison;
+
       expected = egress_header(index, 1'b1, writes[index].addr + offset[w], epoch[w]);
       expected_other = egress_header(index, 1'b1, writes[index].addr + offset_other[w], epoch[w]);
+      expected[120] = poison;
+      expected_other[120] = poison;
       if (header !== expected && !(offset_either[w] && header === expected_other))
         error($sformatf("alternate header %h, expected %h (%s)", header, expected, line_text(expected)));
-      if (data !== writes[index].data)
+      if ((data & data_mask) !== (writes[index].data & data_mask))
         error($sformatf("alternate data differs for %s", line_text(header)));
     endfunction
 
@@ -308,7 +373,10 @@ package dma_ref_model_pkg;
       w = value[31:28];
       seq = value[15:0];
       result = ACK_DROPPED;
-      if (w < windows && stream == alternate[w] && value[39:32] == epoch[w]) begin
+      if (w < windows && stream == alternate[w] && value[39:32] == epoch[w] && !generation_known) begin
+        result = ACK_UNSURE;
+      end else if (w < windows && stream == alternate[w] && value[39:32] == epoch[w] &&
+                   value[43:40] == generation) begin
         if (value[24] == 1'b0) begin
           bit near = 0;
           for (int bit_index = 0; bit_index < 8; bit_index++) begin

@@ -177,6 +177,7 @@ module seginus_dma_tb;
   int                 ack_total = 0;
   bit [15:0]          ack_pause[2] = '{16'h0, 16'h0};
   bit                 junk_acks = 0;
+  bit [511:0]         line_queue[$];
 
   // Acknowledgments placed on an exact edge
   longint             scheduled_cycle[$];
@@ -187,6 +188,7 @@ module seginus_dma_tb;
   typedef struct packed {
     bit [15:0] seq;
     bit [7:0]  epoch;
+    bit [3:0]  generation;
   } received_t;
 
   received_t          primary_rx[16][$];
@@ -230,6 +232,9 @@ module seginus_dma_tb;
   longint             events_failover = 0;
   bit                 pe_seen = 0;
   bit                 ae_seen = 0;
+  realtime            accept_time = 0.0;
+  longint             accept_edge = 0;
+  longint             previous_accept_edge = 0;
 
   // Register shadow
   bit [63:0]          staged_offset[16];
@@ -324,6 +329,9 @@ module seginus_dma_tb;
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       in_taken = 1;
       accepted_count++;
+      accept_time = $realtime;
+      previous_accept_edge = accept_edge;
+      accept_edge = cycle;
       model.accept(in_header, in_data);
       recent_windows.push_back(in_header[75:72]);
       if (recent_windows.size() > PIPELINE_SLACK)
@@ -357,7 +365,7 @@ module seginus_dma_tb;
         model.check_primary(pe_header, pe_data);
         if (!model.alternate[pe_header[75:72]] && link_up[pe_header[75:72]] === 1'b1 &&
             pe_header[83:76] == model.epoch[pe_header[75:72]])
-          primary_rx[pe_header[75:72]].push_back({pe_header[99:84], pe_header[83:76]});
+          primary_rx[pe_header[75:72]].push_back({pe_header[99:84], pe_header[83:76], pe_header[124:121]});
       end else begin
         pe_held = 1;
         pe_held_header = pe_header;
@@ -394,7 +402,7 @@ module seginus_dma_tb;
           replayed_count[w]++;
         model.check_alternate(ae_header, ae_data);
         if (w < WINDOWS && model.alternate[w] && ae_header[83:76] == model.epoch[w])
-          alternate_rx[w].push_back({ae_header[99:84], ae_header[83:76]});
+          alternate_rx[w].push_back({ae_header[99:84], ae_header[83:76], ae_header[124:121]});
       end else begin
         ae_held = 1;
         ae_held_header = ae_header;
@@ -451,6 +459,11 @@ module seginus_dma_tb;
     in_header = header;
     for (int i = 0; i < 16; i++)
       in_data[32 * i +: 32] = $urandom;
+    for (int lane = 0; lane < 8; lane++)
+      if (in_data[64 * lane + 24 +: 40] == ERROR_MARK)
+        in_data[64 * lane + 63] = ~in_data[64 * lane + 63];
+    if (line_queue.size() != 0)
+      in_data = line_queue.pop_front();
     in_valid = 1'b1;
   endtask
 
@@ -481,6 +494,7 @@ module seginus_dma_tb;
       value[15:0] = list[list.size() - 1].seq + 16'd1;
       value[24] = 1'b1;
       value[39:32] = list[list.size() - 1].epoch;
+      value[43:40] = list[list.size() - 1].generation;
       list.delete();
     end else begin
       int first;
@@ -491,6 +505,7 @@ module seginus_dma_tb;
       last = list[list.size() - 1].seq;
       value[15:0] = base;
       value[39:32] = list[first].epoch;
+      value[43:40] = list[first].generation;
       for (int i = list.size() - 1; i >= 0; i--) begin
         bit [15:0] distance;
         distance = list[i].seq - base;
@@ -515,7 +530,7 @@ module seginus_dma_tb;
             value[16 + d] = 1'b1;
         end
     end
-    value[63:40] = 24'($urandom);
+    value[63:44] = 20'($urandom);
     value[27:25] = 3'($urandom);
     if (stream)
       alternate_rx[w] = list;
@@ -725,6 +740,8 @@ module seginus_dma_tb;
     end while ((status[1] || !status[2]) && polls < 400);
     if (polls >= 400)
       fail($sformatf("%s: STATUS stays %h, configuration never delivered", context_text, status));
+    else
+      model.status_generation(status[7:4], context_text);
     cycles(8);
   endtask
 
@@ -789,6 +806,86 @@ module seginus_dma_tb;
     scheduled_stream.push_back(stream);
     scheduled_value.push_back(value);
   endfunction
+
+  // Acknowledgment of window w in its present epoch and the core's generation
+  function automatic bit [63:0] ack_word(input int w, input bit [15:0] seq, input bit [7:0] bitmap,
+                                         input bit flush_kind);
+    bit [63:0] value;
+    value = '0;
+    value[15:0] = seq;
+    value[23:16] = flush_kind ? 8'h00 : bitmap;
+    value[24] = flush_kind;
+    value[31:28] = 4'(w);
+    value[39:32] = model.epoch[w];
+    value[43:40] = model.generation;
+    return value;
+  endfunction
+
+  // Read a counter once the core's last events have reached the fabric copy
+  task automatic settled_read(input bit [11:0] addr, output bit [31:0] value);
+    cycles(20);
+    hcycles(20);
+    ahb_read(addr, value);
+  endtask
+
+  // Wait until every open write of window w has left on the primary egress
+  task automatic wait_received(input int w, input int count, input string context_text);
+    int polls;
+    polls = 0;
+    while (primary_rx[w].size() < count && polls < 2000) begin
+      cycles(1);
+      polls++;
+    end
+    if (primary_rx[w].size() != count)
+      fail($sformatf("%s: window %0d received %0d lines, expected %0d", context_text, w, primary_rx[w].size(),
+                     count));
+  endtask
+
+  // Read STATUS in back-to-back transfers, one each hclk cycle, until CORE_READY reads 1
+  task automatic poll_core_ready(output bit [31:0] status);
+    int polls;
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = REG_STATUS;
+    do
+      @(posedge hclk);
+    while (hready !== 1'b1);
+    status = '0;
+    polls = 0;
+    do begin
+      @(posedge hclk);
+      if (hready === 1'b1) begin
+        status = hrdata;
+        polls++;
+      end
+    end while (!status[2] && polls < 800);
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    do
+      @(posedge hclk);
+    while (hready !== 1'b1);
+    ahb_busy = 0;
+  endtask
+
+  // Check STATUS.GENERATION from the first read at which CORE_READY is 1
+  task automatic expect_generation(input bit [3:0] expected, input string context_text);
+    bit [31:0] status;
+    poll_core_ready(status);
+    if (!status[2])
+      fail($sformatf("%s: CORE_READY never reads 1 (STATUS %h)", context_text, status));
+    else if (status[7:4] != expected)
+      fail($sformatf("%s: STATUS.GENERATION reads %0d, expected %0d (read at hclk edge %0d, clk edge %0d)",
+                     context_text, status[7:4], expected, hcycle, cycle));
+    else
+      $display("[%0t] %s: generation %0d", $realtime, context_text, status[7:4]);
+    model.status_generation(status[7:4], context_text);
+  endtask
 
   // Drive link_up[w] low so that it is first sampled low at the given edge
   task automatic fail_window_at(input int w, input longint at_edge);
@@ -915,7 +1012,7 @@ module seginus_dma_tb;
     ahb_expect(REG_LINES_REPLAYED, 32'(model.lines_replayed), '1, {context_text, ": LINES_REPLAYED"});
     ahb_expect(REG_FAILOVERS, 32'(model.failover_count), '1, {context_text, ": FAILOVERS"});
     ahb_expect(REG_BAD_WRITES, 32'(model.bad_writes), '1, {context_text, ": BAD_WRITES"});
-    ahb_expect(REG_ECC_CORRECTED, 32'h0, '1, {context_text, ": ECC_CORRECTED"});
+    ahb_expect(REG_ECC_CORRECTED, 32'(model.ecc_corrected), '1, {context_text, ": ECC_CORRECTED"});
     ahb_expect(REG_PATH, model.path_bits(), 32'(ALL_WINDOWS), {context_text, ": PATH"});
     ahb_read(REG_ACKS_DROPPED, value);
     if (value < 32'(model.acks_dropped) || value > 32'(model.acks_dropped + model.acks_unsure))
@@ -1190,6 +1287,7 @@ module seginus_dma_tb;
         value[15:0] = first + 16'(start);
         value[31:28] = 4'(w);
         value[39:32] = model.epoch[w];
+        value[43:40] = model.generation;
         for (int k = 0; k < 8; k++)
           if (start + k >= 0 && start + k < count && !keep[start + k])
             value[16 + k] = 1'b1;
@@ -1205,6 +1303,7 @@ module seginus_dma_tb;
       value[24] = 1'b1;
       value[31:28] = 4'(w);
       value[39:32] = model.epoch[w];
+      value[43:40] = model.generation;
       acks.insert($urandom_range(first_round_size), value);
     end
     edge_at = cycle + 4;
@@ -1331,6 +1430,7 @@ module seginus_dma_tb;
     value[23:16] = 8'h01;
     value[31:28] = 4'(w);
     value[39:32] = oldest.epoch;
+    value[43:40] = oldest.generation;
     schedule_ack(edge0 + offset, 0, value);
     replayed_before = replayed_count[w];
     fail_window_at(w, edge0);
@@ -1390,6 +1490,7 @@ module seginus_dma_tb;
       value[23:16] = 8'hFF;
       value[31:28] = 4'(w);
       value[39:32] = list[0].epoch;
+      value[43:40] = list[0].generation;
       scheduled_cycle.push_back(edge0 - 6);
       scheduled_stream.push_back(0);
       scheduled_value.push_back(value);
@@ -1406,6 +1507,7 @@ module seginus_dma_tb;
       value[23:16] = 8'hFF;
       value[31:28] = 4'(w);
       value[39:32] = list[0].epoch;
+      value[43:40] = list[0].generation;
       scheduled_cycle.push_back(edge0 + offset);
       scheduled_stream.push_back(0);
       scheduled_value.push_back(value);
@@ -1444,6 +1546,7 @@ module seginus_dma_tb;
       value = '0;
       value[31:28] = 4'(w);
       value[39:32] = model.epoch[w];
+      value[43:40] = model.generation;
       value[15:0] = model.next_seq[w] + 16'd9;
       value[23:16] = 8'hFF;
       case (kind)
@@ -1519,6 +1622,7 @@ module seginus_dma_tb;
     longint replayed_before;
     bit [15:0] first;
     bit [7:0] line_epoch;
+    bit [3:0] line_generation;
     bit [63:0] value;
     bit [31:0] path;
     first = model.next_seq[w];
@@ -1537,6 +1641,7 @@ module seginus_dma_tb;
       return;
     end
     line_epoch = primary_rx[w][0].epoch;
+    line_generation = primary_rx[w][0].generation;
     primary_rx[w].delete();
 
     // Confirm the second write and flush past both
@@ -1546,6 +1651,7 @@ module seginus_dma_tb;
     value[23:16] = 8'h01;
     value[31:28] = 4'(w);
     value[39:32] = line_epoch;
+    value[43:40] = line_generation;
     schedule_ack(edge0 + confirm_edge, 0, value);
     value[15:0] = first + 16'd2;
     value[23:16] = 8'h00;
@@ -1825,6 +1931,50 @@ module seginus_dma_tb;
       cycles(100);
     end
     bad_rate = 0;
+    stalled_alternate();
+  endtask
+
+  // Every window fails over at once with the alternate egress stalled, so that the reader must stop
+  // before the alternate buffer overflows
+  task automatic stalled_alternate();
+    int polls;
+    longint replayed_before[WINDOWS];
+    ingress_on = 0;
+    pe_ready_rate = 1000;
+    for (int w = 0; w < WINDOWS; w++)
+      if (model.alternate[w])
+        return_window(w);
+    for (int w = 0; w < WINDOWS; w++)
+      settle_window(w);
+    for (int w = 0; w < WINDOWS; w++) begin
+      ack_pause[0][w] = 1;
+      ack_pause[1][w] = 1;
+      primary_rx[w].delete();
+      burst_writes(w, 40);
+      wait_received(w, 40, "stalled_alternate");
+      replayed_before[w] = replayed_count[w];
+    end
+    $display("[%0t] all windows fail over with ae_ready low", $realtime);
+    ae_ready_rate = 0;
+    link_ctl = '0;
+    cycles(300);
+    ae_ready_rate = 200;
+    cycles(300);
+    ae_ready_rate = 1000;
+    polls = 0;
+    while (model.lines_owed() && polls < 3000) begin
+      cycles(1);
+      polls++;
+    end
+    cycles(40);
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (replayed_count[w] - replayed_before[w] != 40)
+        fail($sformatf("stalled_alternate: %0d lines of window %0d replayed, expected 40",
+                       replayed_count[w] - replayed_before[w], w));
+      ack_pause[0][w] = 0;
+    end
+    for (int w = 0; w < WINDOWS; w++)
+      return_window(w);
   endtask
 
   // Register map, interrupts and committed translation
@@ -1970,12 +2120,14 @@ module seginus_dma_tb;
     // Resets in mid-traffic, with a failed window and writes offered throughout
     for (int round = 0; round < 4; round++) begin
       int w;
+      bit [3:0] generation_before;
       w = $urandom_range(WINDOWS - 1);
       traffic(1000, ALL_WINDOWS);
       cycles(200 + $urandom_range(200));
       fail_window(w);
       cycles(20 + $urandom_range(60));
       $display("[%0t] core reset in mid-traffic, window %0d on its alternate path", $realtime, w);
+      generation_before = model.generation;
       if (round == 2)
         write_offset(w, {$urandom, $urandom});
       junk_acks = 1;
@@ -2016,6 +2168,7 @@ module seginus_dma_tb;
       wait_core_ready("core reset");
       for (int i = 0; i < WINDOWS; i++)
         model.set_offset(i, committed_offset[i]);
+      expect_generation(generation_before + 4'd1, "core reset in mid-traffic");
       cycles(100);
       ahb_expect(REG_PATH, 32'h0, 32'(ALL_WINDOWS), "PATH after a core reset");
       ahb_expect(REG_RETURN, 32'h0, 32'(ALL_WINDOWS), "RETURN after a core reset");
@@ -2029,7 +2182,9 @@ module seginus_dma_tb;
     traffic(0, ALL_WINDOWS);
     for (int step = 0; step < 48; step++) begin
       int w;
+      bit [3:0] generation_before;
       w = step % WINDOWS;
+      generation_before = model.generation;
       if (step % 8 == 0)
         $display("[%0t] core reset %0d to %0d clk cycles after a COMMIT", $realtime, step, step + 7);
       write_offset(w, {$urandom, $urandom});
@@ -2043,14 +2198,20 @@ module seginus_dma_tb;
       wait_core_ready("core reset sweep");
       for (int i = 0; i < WINDOWS; i++)
         model.set_offset(i, committed_offset[i]);
+      expect_generation(generation_before + 4'd1, "core reset sweep");
       probe_translation(w, 3, "core reset sweep");
       ingress_on = 0;
       link_ctl[w] = 1'b1;
     end
-    pulse_core_reset();
-    wait_core_ready("last core reset");
-    for (int i = 0; i < WINDOWS; i++)
-      model.set_offset(i, committed_offset[i]);
+    begin
+      bit [3:0] generation_before;
+      generation_before = model.generation;
+      pulse_core_reset();
+      wait_core_ready("last core reset");
+      for (int i = 0; i < WINDOWS; i++)
+        model.set_offset(i, committed_offset[i]);
+      expect_generation(generation_before + 4'd1, "last core reset");
+    end
     traffic(1000, ALL_WINDOWS);
     cycles(300);
   endtask
@@ -2084,6 +2245,7 @@ module seginus_dma_tb;
       ahb_expect(REG_OFFSET + 12'(8 * w), 32'h1234_5670 + 32'(round), '1, "OFFSET_LO after a fabric reset");
       ahb_expect(REG_IRQ_ENABLE, 32'h0, 32'hF, "IRQ_ENABLE after a fabric reset");
       ahb_expect(REG_STATUS, 32'h4, 32'h5, "STATUS after a fabric reset");
+      expect_generation(model.generation, "fabric reset in mid-traffic");
       hcycles(40);
       ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after a fabric reset");
       ahb_expect(REG_FAILOVERS, 32'(model.failover_count), '1, "FAILOVERS after a fabric reset");
@@ -2122,6 +2284,7 @@ module seginus_dma_tb;
       fabric_reset_shadow();
       model.set_offset_either(w, old_offset, new_offset);
       wait_fabric_ready();
+      expect_generation(model.generation, "fabric reset sweep");
       probe_translation(w, 3, "fabric reset sweep");
       return_window(w);
 
@@ -2157,6 +2320,7 @@ module seginus_dma_tb;
         model.set_offset(i, '0);
       wait_core_ready("both resets");
       wait_fabric_ready();
+      expect_generation(4'd1, "both resets in mid-traffic");
       ahb_expect(REG_ID, {16'h5E61, 8'h01, 8'(WINDOWS)}, '1, "ID after both resets");
       cycles(200);
       probe_translation($urandom_range(WINDOWS - 1), 4, "both resets");
@@ -2189,6 +2353,7 @@ module seginus_dma_tb;
       traffic(1000, 16'h1 << w);
       wait_core_ready("both resets sweep");
       wait_fabric_ready();
+      expect_generation(4'd1, "both resets sweep");
       probe_translation(w, 3, "both resets sweep");
       ingress_on = 0;
       link_ctl[w] = 1'b1;
@@ -2204,6 +2369,732 @@ module seginus_dma_tb;
     cycles(300);
   endtask
 
+  // Fill window w with 128 writes from an empty start and give its first sequence
+  task automatic fill_window(input int w, output bit [15:0] first);
+    settle_window(w);
+    cycles(10);
+    ack_pause[0][w] = 1;
+    ack_pause[1][w] = 1;
+    primary_rx[w].delete();
+    first = model.next_seq[w];
+    burst_writes(w, WINDOW_SLOTS);
+    wait_received(w, WINDOW_SLOTS, "fill_window");
+  endtask
+
+  // Fail window w over, confirm each replayed line as it arrives, check the count and return
+  task automatic replay_and_return(input int w, input int expected, input string context_text);
+    int polls;
+    longint replayed_before;
+    replayed_before = replayed_count[w];
+    fail_window(w);
+    if (model.replay_list[w].size() != expected)
+      fail($sformatf("%s: snapshot of %0d writes, expected %0d", context_text, model.replay_list[w].size(),
+                     expected));
+    ack_pause[1][w] = 0;
+    polls = 0;
+    while (model.replay_list[w].size() != 0 && polls < 4 * expected + 500) begin
+      cycles(1);
+      polls++;
+    end
+    cycles(40);
+    if (replayed_count[w] - replayed_before != expected)
+      fail($sformatf("%s: %0d lines of window %0d replayed, expected %0d", context_text,
+                     replayed_count[w] - replayed_before, w, expected));
+    return_window(w);
+    ack_pause[0][w] = 0;
+  endtask
+
+  // A duplicate confirm of the oldest write races the release and reuse of its slot
+  task automatic duplicate_after_release(input int w, input int offset);
+    bit [15:0] first;
+    bit [63:0] value;
+    longint edge0;
+    fill_window(w, first);
+
+    // The next write waits at the issue stage for the slot of the oldest
+    burst_writes(w, 1);
+    cycles(10);
+    if (primary_rx[w].size() != WINDOW_SLOTS)
+      fail($sformatf("duplicate_confirm: window %0d sent %0d lines while full", w, primary_rx[w].size()));
+
+    // Confirm the oldest twice. At offset 0 the duplicate comes on the other stream.
+    $display("[%0t] window %0d: sequence %0d confirmed, duplicate %0d edges later, %0d waiting", $realtime, w,
+             first, offset, first + 16'(WINDOW_SLOTS));
+    value = ack_word(w, first, 8'h01, 0);
+    edge0 = cycle + 4;
+    schedule_ack(edge0, 0, value);
+    schedule_ack(edge0 + offset, (offset == 0) ? 1 : 0, value);
+    while (cycle < edge0 + offset + 40)
+      cycles(1);
+    if (primary_rx[w].size() != WINDOW_SLOTS + 1 || primary_rx[w][WINDOW_SLOTS].seq != first + 16'(WINDOW_SLOTS))
+      fail($sformatf("duplicate_confirm: sequence %0d never left after %0d was confirmed",
+                     first + 16'(WINDOW_SLOTS), first));
+
+    // The new write stays open, so the failover sends all 128
+    replay_and_return(w, WINDOW_SLOTS, $sformatf("duplicate_confirm offset %0d", offset));
+  endtask
+
+  task automatic run_duplicate_confirm();
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    for (int offset = 0; offset <= 9 && total_errors() == 0; offset++)
+      duplicate_after_release(0, offset);
+  endtask
+
+  // A confirm whose bitmap also names released sequences, whose slots hold later writes
+  task automatic overlap_confirm(input int w, input int start, input bit [7:0] bitmap, input int confirmed,
+                                 input int dropped, input string text);
+    bit [15:0] base;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    settle_window(w);
+    cycles(10);
+    ack_pause[0][w] = 1;
+    ack_pause[1][w] = 1;
+    primary_rx[w].delete();
+    base = model.next_seq[w];
+
+    // Release five writes, then fill the window so that the last five reuse their slots
+    burst_writes(w, 5);
+    wait_received(w, 5, "coalesced_confirm");
+    schedule_ack(cycle + 3, 0, ack_word(w, base, 8'h1F, 0));
+    cycles(20);
+    primary_rx[w].delete();
+    burst_writes(w, WINDOW_SLOTS);
+    wait_received(w, WINDOW_SLOTS, "coalesced_confirm");
+
+    $display("[%0t] window %0d: %0d to %0d open, confirm from %0d with bitmap %b (%s)", $realtime, w,
+             base + 16'd5, base + 16'd132, base + 16'(start), bitmap, text);
+    settled_read(REG_ACKS_DROPPED, dropped_before);
+    schedule_ack(cycle + 3, 0, ack_word(w, base + 16'(start), bitmap, 0));
+    settled_read(REG_ACKS_DROPPED, dropped_after);
+    if (dropped_after - dropped_before != 32'(dropped))
+      fail($sformatf("coalesced_confirm (%s): ACKS_DROPPED rose by %0d, expected %0d", text,
+                     dropped_after - dropped_before, dropped));
+    if (model.open_list[w].size() != WINDOW_SLOTS - confirmed)
+      fail($sformatf("coalesced_confirm (%s): the model confirms %0d writes, expected %0d", text,
+                     WINDOW_SLOTS - model.open_list[w].size(), confirmed));
+    replay_and_return(w, WINDOW_SLOTS - confirmed, {"coalesced_confirm, ", text});
+  endtask
+
+  task automatic run_coalesced_confirm();
+    int w;
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    w = $urandom_range(WINDOWS - 1);
+    overlap_confirm(w, 0, 8'hFF, 3, 0, "three open, five released");
+    overlap_confirm(w, 4, 8'hFF, 7, 0, "seven open, one released");
+    overlap_confirm(w, 0, 8'h1F, 0, 1, "five released only");
+    overlap_confirm((w + 1) % WINDOWS, 2, 8'hA5, 2, 0, "scattered bits");
+  endtask
+
+  // Flushes at the next sequence, at the oldest and below it
+  task automatic run_flush_boundary();
+    int w;
+    bit [15:0] base;
+    bit [31:0] dropped;
+    bit [31:0] value;
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    for (int round = 0; round < 2; round++) begin
+      w = (round + $urandom_range(WINDOWS - 1)) % WINDOWS;
+      settle_window(w);
+      cycles(10);
+      ack_pause[0][w] = 1;
+      ack_pause[1][w] = 1;
+      primary_rx[w].delete();
+      base = model.next_seq[w];
+      burst_writes(w, 4);
+      wait_received(w, 4, "flush_boundary");
+      settled_read(REG_ACKS_DROPPED, dropped);
+
+      // A flush to the next sequence covers all four
+      $display("[%0t] window %0d: %0d to %0d open, flush to %0d", $realtime, w, base, base + 16'd3, base + 16'd4);
+      schedule_ack(cycle + 3, 0, ack_word(w, base + 16'd4, 8'h00, 1));
+      settled_read(REG_ACKS_DROPPED, value);
+      if (value != dropped)
+        fail($sformatf("flush_boundary: a flush to the next sequence was dropped (ACKS_DROPPED %0d, was %0d)",
+                       value, dropped));
+      if (model.open_list[w].size() != 0)
+        fail("flush_boundary: the model keeps writes open after the flush");
+
+      // The next write is not covered by that flush
+      primary_rx[w].delete();
+      burst_writes(w, 1);
+      wait_received(w, 1, "flush_boundary");
+
+      // A flush to the oldest changes nothing and is not dropped
+      schedule_ack(cycle + 3, 0, ack_word(w, base + 16'd4, 8'h00, 1));
+      settled_read(REG_ACKS_DROPPED, value);
+      if (value != dropped)
+        fail($sformatf("flush_boundary: a flush to the oldest sequence was dropped (ACKS_DROPPED %0d, was %0d)",
+                       value, dropped));
+
+      // Below the oldest and beyond the next, a flush is dropped and counted
+      schedule_ack(cycle + 3, 0, ack_word(w, base + 16'd3, 8'h00, 1));
+      settled_read(REG_ACKS_DROPPED, value);
+      if (value != dropped + 32'd1)
+        fail($sformatf("flush_boundary: ACKS_DROPPED %0d after a flush below the oldest, expected %0d", value,
+                       dropped + 32'd1));
+      schedule_ack(cycle + 3, 0, ack_word(w, base + 16'd6, 8'h00, 1));
+      settled_read(REG_ACKS_DROPPED, value);
+      if (value != dropped + 32'd2)
+        fail($sformatf("flush_boundary: ACKS_DROPPED %0d after a flush beyond the next, expected %0d", value,
+                       dropped + 32'd2));
+      replay_and_return(w, 1, "flush_boundary");
+    end
+  endtask
+
+  // Wait until no write of any window is open
+  task automatic wait_nothing_open(input string context_text);
+    int polls;
+    polls = 0;
+    while (model.open_total() != 0 && polls < 5000) begin
+      cycles(1);
+      polls++;
+    end
+    if (model.open_total() != 0)
+      fail($sformatf("%s: %0d writes stay open", context_text, model.open_total()));
+  endtask
+
+  // Cycles from a confirm of window 1's oldest to the issue of its waiting write, with window 0 releasing
+  // a run of lines in the same bank at the same time when contend is set
+  task automatic release_latency(input bit contend, output int latency);
+    bit [15:0] first_a;
+    bit [15:0] first_b;
+    longint edge0;
+    int polls;
+    for (int w = 0; w < 3; w++)
+      settle_window(w);
+    wait_nothing_open("bank_collision");
+    cycles(40);
+    for (int w = 0; w < 3; w++)
+      ack_pause[0][w] = 1;
+    ack_pause[1][0] = 1;
+    for (int w = 0; w < 3; w++)
+      primary_rx[w].delete();
+    first_a = model.next_seq[0];
+    first_b = model.next_seq[1];
+
+    // Alternate windows 0 and 2 from equal free counts, so that window 0 holds 32 lines of bank 0
+    for (int i = 0; i < 32; i++) begin
+      offer_writes(0, 1);
+      offer_writes(2, 1);
+    end
+    offer_writes(1, WINDOW_SLOTS);
+    burst_writes(1, 1);
+    wait_received(0, 32, "bank_collision");
+    wait_received(2, 32, "bank_collision");
+    wait_received(1, WINDOW_SLOTS, "bank_collision");
+    fail_window(0);
+    polls = 0;
+    while (model.replay_list[0].size() != 0 && polls < 1000) begin
+      cycles(1);
+      polls++;
+    end
+    cycles(20);
+
+    // Release window 0's run through aa while window 1's oldest becomes releasable
+    edge0 = cycle + 4;
+    if (contend)
+      for (int k = 0; k < 4; k++)
+        schedule_ack(edge0 + k, 1, ack_word(0, first_a + 16'(8 * k), 8'hFF, 0));
+    schedule_ack(edge0 + 4, 0, ack_word(1, first_b, 8'h01, 0));
+    polls = 0;
+    while (primary_rx[1].size() != WINDOW_SLOTS + 1 && polls < 300) begin
+      cycles(1);
+      polls++;
+    end
+    latency = int'(cycle - edge0 - 4);
+    for (int w = 0; w < 3; w++)
+      ack_pause[0][w] = 0;
+    return_window(0);
+  endtask
+
+  // Reclaim offers of two windows meet in one bank
+  task automatic run_bank_collision();
+    string orders[4] = '{"aabb", "abab", "abba", "baab"};
+    int a;
+    int b;
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    for (int round = 0; round < 4 && total_errors() == 0; round++) begin
+      bit [15:0] first_a;
+      bit [15:0] first_b;
+      int polls;
+      longint edge0;
+      a = round % WINDOWS;
+      b = (round + 1) % WINDOWS;
+
+      // Start with every line free, so that the banks alternate in the order of issue
+      settle_window(a);
+      settle_window(b);
+      wait_nothing_open("bank_collision");
+      cycles(40);
+      ack_pause[0][a] = 1;
+      ack_pause[0][b] = 1;
+      ack_pause[1][b] = 1;
+      primary_rx[a].delete();
+      primary_rx[b].delete();
+      first_a = model.next_seq[a];
+      first_b = model.next_seq[b];
+      for (int i = 0; i < 64; i++)
+        offer_writes((orders[round][i % 4] == "a") ? a : b, 1);
+      wait_received(a, 32, "bank_collision");
+      wait_received(b, 32, "bank_collision");
+
+      // Window b sends its lines again on the alternate path before any is confirmed
+      fail_window(b);
+      polls = 0;
+      while (model.replay_list[b].size() != 0 && polls < 1000) begin
+        cycles(1);
+        polls++;
+      end
+
+      // Confirm both windows at the same edges, a through pa and b through aa
+      $display("[%0t] windows %0d and %0d issued as %s, confirmed together", $realtime, a, b, orders[round]);
+      edge0 = cycle + 4;
+      for (int k = 0; k < 4; k++) begin
+        schedule_ack(edge0 + k, 0, ack_word(a, first_a + 16'(8 * k), 8'hFF, 0));
+        schedule_ack(edge0 + k, 1, ack_word(b, first_b + 16'(8 * k), 8'hFF, 0));
+      end
+      while (cycle < edge0 + 40)
+        cycles(1);
+      if (model.open_list[a].size() != 0 || model.open_list[b].size() != 0)
+        fail("bank_collision: writes left open after the confirms");
+
+      // Both must take more than a window of further writes
+      ack_pause[0][a] = 0;
+      ack_pause[0][b] = 0;
+      ack_pause[1][b] = 0;
+      burst_writes(a, WINDOW_SLOTS + 40);
+      burst_writes(b, WINDOW_SLOTS + 40);
+      return_window(b);
+    end
+
+    // Round-robin per bank: window 1 waits behind at most one grant to each other window
+    if (total_errors() == 0) begin
+      int alone;
+      int shared;
+      release_latency(0, alone);
+      release_latency(1, shared);
+      $display("[%0t] window 1 issues %0d cycles after its confirm alone, %0d beside a run of window 0",
+               $realtime, alone, shared);
+      if (shared > alone + WINDOWS)
+        fail($sformatf("bank_collision: window 1 waits %0d cycles for its release beside window 0, %0d alone",
+                       shared, alone));
+    end
+
+    // Fill every window to 128 at once, which needs about 192 free lines in each bank
+    for (int w = 0; w < WINDOWS; w++)
+      settle_window(w);
+    wait_nothing_open("bank_collision");
+    cycles(40);
+    $display("[%0t] every window filled at once", $realtime);
+    for (int w = 0; w < WINDOWS; w++) begin
+      ack_pause[0][w] = 1;
+      burst_writes(w, WINDOW_SLOTS);
+    end
+    for (int w = 0; w < WINDOWS; w++)
+      ack_pause[0][w] = 0;
+  endtask
+
+  // Wait until the write on offer has been taken
+  task automatic wait_ingress_idle(input string context_text);
+    int polls;
+    polls = 0;
+    while ((offer_budget > 0 || in_valid === 1'b1) && polls < 2000) begin
+      cycles(1);
+      polls++;
+    end
+    if (polls >= 2000)
+      fail($sformatf("%s: a write on offer was never taken", context_text));
+  endtask
+
+  // Offer one bad-window write
+  task automatic bad_write_now();
+    bit [15:0] previous_enable;
+    previous_enable = window_enable;
+    window_enable = '0;
+    bad_rate = 1000;
+    wait_ingress_idle("bad write");
+    @(negedge clk);
+    next_write();
+    bad_rate = 0;
+    window_enable = previous_enable;
+    wait_ingress_idle("bad write");
+  endtask
+
+  task automatic expect_irq(input int kind, input string text);
+    bit [31:0] value;
+    hcycles(30);
+    ahb_read(REG_IRQ_STATUS, value);
+    if (!value[kind])
+      fail($sformatf("irq_merge: IRQ_STATUS %h after %s", value, text));
+    hcycles(2);
+    if (irq !== 1'b1)
+      fail($sformatf("irq_merge: irq is %b after %s", irq, text));
+    ahb_write(REG_IRQ_STATUS, 32'h1 << kind);
+    hcycles(3);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hF, {"IRQ_STATUS cleared after ", text});
+    if (irq !== 1'b0)
+      fail($sformatf("irq_merge: irq stays high after clearing %s", text));
+  endtask
+
+  task automatic run_irq_merge();
+    bit [31:0] value;
+    bit [31:0] path;
+    longint edge0;
+    int polls;
+    acks_normal();
+    ahb_write(REG_IRQ_ENABLE, 32'hF);
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    hcycles(4);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS at the start");
+
+    // Two bad writes in adjacent cycles
+    bad_rate = 1000;
+    window_enable = '0;
+    offer_budget = 2;
+    ingress_rate = 1000;
+    ingress_on = 1;
+    wait_ingress_idle("irq_merge");
+    ingress_on = 0;
+    offer_budget = -1;
+    bad_rate = 0;
+    if (accept_edge != previous_accept_edge + 1)
+      fail($sformatf("irq_merge: bad writes taken at edges %0d and %0d", previous_accept_edge, accept_edge));
+    expect_irq(IRQ_BAD_WRITE, "two bad writes in adjacent cycles");
+
+    // Dropped acknowledgments in adjacent cycles, two of them at one edge
+    edge0 = cycle + 4;
+    schedule_ack(edge0, 0, {24'h0, 8'h0, 4'hC, 28'h0});
+    schedule_ack(edge0 + 1, 0, {24'h0, 8'h0, 4'hD, 28'h0});
+    schedule_ack(edge0 + 1, 1, {24'h0, 8'h0, 4'hE, 28'h0});
+    expect_irq(IRQ_ACK_DROP, "three dropped acknowledgments in two adjacent cycles");
+
+    // Failovers of two windows in adjacent cycles, then both return at one edge
+    edge0 = cycle + 4;
+    while (cycle < edge0 - 1)
+      cycles(1);
+    link_ctl[0] = 1'b0;
+    cycles(1);
+    link_ctl[1] = 1'b0;
+    cycles(2);
+    if (failover_edge[1] != failover_edge[0] + 1)
+      fail($sformatf("irq_merge: failovers at edges %0d and %0d", failover_edge[0], failover_edge[1]));
+    expect_irq(IRQ_FAILOVER, "two failovers in adjacent cycles");
+    wait_nothing_open("irq_merge");
+    link_ctl[0] = 1'b1;
+    link_ctl[1] = 1'b1;
+    cycles(4);
+    ahb_write(REG_RETURN, 32'h3);
+    polls = 0;
+    do begin
+      ahb_read(REG_PATH, path);
+      polls++;
+    end while (path[1:0] != 2'b00 && polls < 200);
+    if (path[1:0] != 2'b00)
+      fail("irq_merge: windows 0 and 1 never returned");
+    model.returned(0);
+    model.returned(1);
+    alternate_rx[0].delete();
+    alternate_rx[1].delete();
+    expect_irq(IRQ_RETURNED, "two returns at one edge");
+
+    // Clear the bit while a second bad write is on its way to the fabric
+    for (int step = 0; step < 10; step++) begin
+      realtime clear_edge;
+      bit must_set;
+      bad_write_now();
+      polls = 0;
+      do begin
+        ahb_read(REG_IRQ_STATUS, value);
+        polls++;
+      end while (!value[IRQ_BAD_WRITE] && polls < 50);
+      if (!value[IRQ_BAD_WRITE])
+        fail("irq_merge: a bad write never set IRQ_STATUS");
+      @(negedge hclk);
+      fork
+        ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_BAD_WRITE, 1);
+        begin
+          repeat (2)
+            @(posedge hclk);
+          clear_edge = $realtime;
+        end
+        begin
+          repeat (step)
+            @(negedge clk);
+          bad_write_now();
+        end
+      join
+
+      // Expect the bit set again when the write was taken later than one hclk period before the clearing
+      // edge. Its event needs at least two hclk edges to cross, so it cannot have been cleared.
+      must_set = (accept_time > clear_edge - HCLK_PERIOD);
+      hcycles(40);
+      ahb_read(REG_IRQ_STATUS, value);
+      $display("[%0t] bad write taken %0.3f ns after the clearing edge: IRQ_STATUS.BAD_WRITE %b", $realtime,
+               accept_time - clear_edge, value[IRQ_BAD_WRITE]);
+      if (must_set && !value[IRQ_BAD_WRITE])
+        fail($sformatf("irq_merge: bad write %0.3f ns after the clearing edge is lost",
+                       accept_time - clear_edge));
+      if (must_set && irq !== 1'b1)
+        fail("irq_merge: irq low after a bad write that followed the clear");
+      ahb_write(REG_IRQ_STATUS, 32'hF);
+      hcycles(4);
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Acknowledgments from before a core reset
+  task automatic stale_generation_acks(input int w, input received_t held[$], input string text);
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    int count;
+    int sent;
+    longint edge0;
+    count = primary_rx[w].size();
+    if (count == 0 || primary_rx[w][0].seq != 16'd0)
+      fail($sformatf("generation: window %0d does not number its new writes from 0", w));
+    if (primary_rx[w][0].generation == held[0].generation)
+      fail($sformatf("generation: lines before and after the %s both carry generation %0d", text,
+                     held[0].generation));
+    settled_read(REG_ACKS_DROPPED, dropped_before);
+    edge0 = cycle + 4;
+    sent = 0;
+    for (int s = 20; s < held.size(); s += 8) begin
+      bit [63:0] value;
+      value = '0;
+      value[15:0] = held[s].seq;
+      value[23:16] = 8'hFF;
+      value[31:28] = 4'(w);
+      value[39:32] = held[s].epoch;
+      value[43:40] = held[s].generation;
+      schedule_ack(edge0 + sent, 0, value);
+      sent++;
+    end
+    begin
+      bit [63:0] value;
+      value = '0;
+      value[15:0] = 16'(held.size());
+      value[24] = 1'b1;
+      value[31:28] = 4'(w);
+      value[39:32] = held[0].epoch;
+      value[43:40] = held[0].generation;
+      schedule_ack(edge0 + sent, 0, value);
+      sent++;
+    end
+    $display("[%0t] window %0d: %0d acknowledgments of generation %0d after the %s", $realtime, w, sent,
+             held[0].generation, text);
+    settled_read(REG_ACKS_DROPPED, dropped_after);
+    if (dropped_after - dropped_before != 32'(sent))
+      fail($sformatf("generation: %0d of %0d old acknowledgments dropped after the %s",
+                     dropped_after - dropped_before, sent, text));
+    replay_and_return(w, count, {"generation, ", text});
+  endtask
+
+  task automatic run_generation();
+    received_t held[$];
+    bit [3:0] generation_before;
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    expect_generation(4'd1, "power-up");
+
+    // Window 0 sends 0 to 99 with its acknowledgments held back
+    ack_pause[0][0] = 1;
+    ack_pause[1][0] = 1;
+    burst_writes(0, 100);
+    wait_received(0, 100, "generation");
+    held = primary_rx[0];
+
+    // Core reset alone, then new writes numbered from 0 and the old acknowledgments
+    $display("[%0t] core reset alone with 100 writes of window 0 unacknowledged", $realtime);
+    generation_before = model.generation;
+    pulse_core_reset();
+    wait_core_ready("generation: core reset");
+    for (int i = 0; i < WINDOWS; i++)
+      model.set_offset(i, committed_offset[i]);
+    expect_generation(generation_before + 4'd1, "core reset alone");
+    ack_pause[0][0] = 1;
+    ack_pause[1][0] = 1;
+    burst_writes(0, 100);
+    wait_received(0, 100, "generation");
+    stale_generation_acks(0, held, "core reset");
+
+    // Fabric reset alone, then a core reset once CORE_READY reads 1
+    ack_pause[0][1] = 1;
+    ack_pause[1][1] = 1;
+    burst_writes(1, 60);
+    wait_received(1, 60, "generation");
+    held = primary_rx[1];
+    generation_before = model.generation;
+    $display("[%0t] fabric reset alone, then a core reset", $realtime);
+    pulse_fabric_reset();
+    fabric_reset_shadow();
+    wait_fabric_ready();
+    expect_generation(generation_before, "fabric reset alone");
+    pulse_core_reset();
+    wait_core_ready("generation: core reset after a fabric reset");
+    for (int i = 0; i < WINDOWS; i++)
+      model.set_offset(i, committed_offset[i]);
+    expect_generation(generation_before + 4'd1, "core reset after a fabric reset");
+    ack_pause[0][1] = 1;
+    ack_pause[1][1] = 1;
+    burst_writes(1, 60);
+    wait_received(1, 60, "generation");
+    stale_generation_acks(1, held, "fabric reset and core reset");
+  endtask
+
+  // Single-bit and double-bit errors in stored lines
+  function automatic bit [63:0] error_lane(input int first_bit, input int second_bit);
+    bit [63:0] lane;
+    lane = {ERROR_MARK, 24'($urandom)};
+    lane[5:0] = 6'(first_bit);
+    lane[16] = (second_bit >= 0);
+    if (second_bit >= 0)
+      lane[13:8] = 6'(second_bit);
+    return lane;
+  endfunction
+
+  function automatic bit [511:0] random_line();
+    bit [511:0] line;
+    for (int i = 0; i < 16; i++)
+      line[32 * i +: 32] = $urandom;
+    return line;
+  endfunction
+
+  // Fail window w over and let the reader send its snapshot, leaving the window on its alternate path
+  task automatic replay_snapshot(input int w, input int expected);
+    int polls;
+    longint replayed_before;
+    replayed_before = replayed_count[w];
+    fail_window(w);
+    ack_pause[1][w] = 0;
+    polls = 0;
+    while (model.replay_list[w].size() != 0 && polls < 4 * expected + 500) begin
+      cycles(1);
+      polls++;
+    end
+    cycles(40);
+    if (replayed_count[w] - replayed_before != expected)
+      fail($sformatf("ecc_inject: %0d lines of window %0d replayed, expected %0d",
+                     replayed_count[w] - replayed_before, w, expected));
+  endtask
+
+  task automatic run_ecc_inject();
+    int w;
+    int polls;
+    int lines;
+    longint corrected_before;
+    bit [31:0] value;
+    bit [511:0] line;
+    bit [511:0] batch[$];
+    acks_normal();
+    w = $urandom_range(WINDOWS - 1);
+    settle_window(w);
+    cycles(10);
+    ack_pause[0][w] = 1;
+    ack_pause[1][w] = 1;
+
+    // Every bit position in every lane once, then double errors in one lane and clean lines
+    for (int i = 0; i < 64; i++) begin
+      line = random_line();
+      for (int lane = 0; lane < 8; lane++)
+        line[64 * lane +: 64] = error_lane((i + 8 * lane) % 64, -1);
+      batch.push_back(line);
+    end
+    for (int i = 0; i < 16; i++) begin
+      int first_bit;
+      line = random_line();
+      first_bit = $urandom_range(63);
+      line[64 * (i % 8) +: 64] = error_lane(first_bit, (first_bit + 1 + $urandom_range(62)) % 64);
+      batch.push_back(line);
+      batch.push_back(random_line());
+    end
+    for (int i = batch.size() - 1; i > 0; i--) begin
+      int j;
+      j = $urandom_range(i);
+      line = batch[i];
+      batch[i] = batch[j];
+      batch[j] = line;
+    end
+    lines = batch.size();
+    line_queue = batch;
+    $display("[%0t] window %0d: %0d lines with stored errors", $realtime, w, lines);
+    burst_writes(w, lines);
+    wait_received(w, lines, "ecc_inject");
+    corrected_before = model.ecc_corrected;
+    replay_snapshot(w, lines);
+
+    // Errors in lines written while the window is on its alternate path
+    batch.delete();
+    for (int i = 0; i < 24; i++) begin
+      int first_bit;
+      line = random_line();
+      first_bit = $urandom_range(63);
+      line[64 * $urandom_range(7) +: 64] = error_lane(first_bit, (i % 4 == 0) ?
+                                                      (first_bit + 1 + $urandom_range(62)) % 64 : -1);
+      batch.push_back(line);
+    end
+    line_queue = batch;
+    burst_writes(w, batch.size());
+    polls = 0;
+    while (model.replay_list[w].size() != 0 && polls < 2000) begin
+      cycles(1);
+      polls++;
+    end
+    cycles(40);
+    settled_read(REG_ECC_CORRECTED, value);
+    $display("[%0t] ECC_CORRECTED %0d, %0d lines poisoned", $realtime, value, model.lines_poisoned);
+    if (value != 32'(model.ecc_corrected) || model.ecc_corrected < corrected_before + 512)
+      fail($sformatf("ecc_inject: ECC_CORRECTED reads %0d, expected %0d", value, model.ecc_corrected));
+    if (model.lines_poisoned < 16)
+      fail($sformatf("ecc_inject: %0d poisoned lines seen, expected at least 16", model.lines_poisoned));
+    return_window(w);
+    ack_pause[0][w] = 0;
+  endtask
+
+  // Start the next test of the list from both resets
+  task automatic restart();
+    ingress_on = 0;
+    offer_budget = -1;
+    window_enable = '0;
+    window_hold = '0;
+    bad_rate = 0;
+    line_queue.delete();
+    pe_ready_rate = 1000;
+    ae_ready_rate = 1000;
+    link_ctl = '1;
+    ack_auto[0] = 0;
+    ack_auto[1] = 0;
+    ack_pause[0] = '0;
+    ack_pause[1] = '0;
+    junk_acks = 0;
+    measure_failover = 0;
+    measure_fill = 0;
+    scheduled_cycle.delete();
+    scheduled_stream.delete();
+    scheduled_value.delete();
+    cycles(4);
+    fork
+      pulse_core_reset();
+      pulse_fabric_reset();
+    join
+    fabric_reset_shadow();
+    for (int i = 0; i < WINDOWS; i++)
+      model.set_offset(i, '0);
+    wait_core_ready("restart");
+    wait_fabric_ready();
+    cycles(8);
+    configure_random();
+  endtask
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -2214,14 +3105,34 @@ module seginus_dma_tb;
     $finish;
   end
 
+  // Split a comma-separated plusarg value
+  function automatic void split_list(input string text, ref string items[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   // Main sequence
+  // Each test of the list runs with its own seed, and every test after the first starts from both resets.
   initial begin
-    bit known;
+    string test_text;
+    string seed_text;
+    string tests[$];
+    string seeds[$];
+    int test_errors;
     $timeformat(-9, 1, " ns", 12);
-    if ($value$plusargs("test=%s", test_name) == 0)
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed) == 0)
-      seed = 1;
+    if ($value$plusargs("test=%s", test_text) == 0)
+      test_text = "workload";
+    if ($value$plusargs("seed=%s", seed_text) == 0)
+      seed_text = "1";
+    split_list(test_text, tests);
+    split_list(seed_text, seeds);
+    test_name = tests[0];
+    seed = seeds[0].atoi();
     void'($urandom(seed));
     model = new(WINDOWS);
     for (int w = 0; w < 16; w++) begin
@@ -2254,39 +3165,63 @@ module seginus_dma_tb;
     hmastlock = 1'b0;
     hwdata = '0;
 
-    $display("[%0t] test %s, seed %0d, clk period %0.3f ns", $realtime, test_name, seed, clk_period);
-    power_up(test_name.substr(0, 4) == "reset");
-    $display("[%0t] out of reset", $realtime);
-    configure_random();
-    ahb_expect(REG_ID, {24'h0, 8'(WINDOWS)}, 32'hFF, "ID window count of the design");
-    $display("[%0t] configured", $realtime);
-
-    known = 1;
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "failover": run_failover();
-      "ack_race": run_ack_race();
-      "watermark_wrap": run_watermark_wrap();
-      "return_relink": run_return_relink();
-      "dense_reclaim": run_dense_reclaim();
-      "failover_load": run_failover_load();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_fabric": run_reset_fabric();
-      "reset_both": run_reset_both();
-      default: begin
-        known = 0;
-        fail($sformatf("unknown test %s", test_name));
+    if (seeds.size() != tests.size())
+      fail($sformatf("%0d tests and %0d seeds given", tests.size(), seeds.size()));
+    for (int index = 0; index < tests.size() && index < seeds.size(); index++) begin
+      bit known;
+      test_name = tests[index];
+      seed = seeds[index].atoi();
+      test_errors = total_errors();
+      $display("[%0t] test %s, seed %0d, clk period %0.3f ns", $realtime, test_name, seed, clk_period);
+      if (index == 0) begin
+        power_up(test_name.substr(0, 4) == "reset");
+        $display("[%0t] out of reset", $realtime);
+        configure_random();
+        ahb_expect(REG_ID, {24'h0, 8'(WINDOWS)}, 32'hFF, "ID window count of the design");
+      end else begin
+        void'($urandom(seed));
+        restart();
       end
-    endcase
+      $display("[%0t] configured", $realtime);
 
-    if (known) begin
-      drain(20000);
-      check_counters("end of run");
+      known = 1;
+      case (test_name)
+        "workload": run_workload();
+        "idle": run_idle();
+        "failover": run_failover();
+        "ack_race": run_ack_race();
+        "watermark_wrap": run_watermark_wrap();
+        "return_relink": run_return_relink();
+        "dense_reclaim": run_dense_reclaim();
+        "failover_load": run_failover_load();
+        "registers": run_registers();
+        "reset_core": run_reset_core();
+        "reset_fabric": run_reset_fabric();
+        "reset_both": run_reset_both();
+        "duplicate_confirm": run_duplicate_confirm();
+        "coalesced_confirm": run_coalesced_confirm();
+        "generation": run_generation();
+        "bank_collision": run_bank_collision();
+        "irq_merge": run_irq_merge();
+        "flush_boundary": run_flush_boundary();
+        "ecc_inject": run_ecc_inject();
+        default: begin
+          known = 0;
+          fail($sformatf("unknown test %s", test_name));
+        end
+      endcase
+
+      if (known) begin
+        drain(20000);
+        check_counters($sformatf("end of %s", test_name));
+      end
+      $display("[%0t] %0d acknowledgments taken, %0d dropped, %0d unsure; %0d cycles", $realtime,
+               ack_results[ACK_TAKEN], ack_results[ACK_DROPPED], ack_results[ACK_UNSURE], cycle);
+      test_errors = total_errors() - test_errors;
+      $display("TEST %s seed %0d %s", test_name, seed,
+               (test_errors == 0) ? "passes" : $sformatf("fails with %0d errors", test_errors));
     end
-    $display("[%0t] %0d acknowledgments taken, %0d dropped, %0d unsure; %0d cycles", $realtime,
-             ack_results[ACK_TAKEN], ack_results[ACK_DROPPED], ack_results[ACK_UNSURE], cycle);
+
     if (total_errors() == 0)
       $display("BENCH PASS");
     else

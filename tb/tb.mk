@@ -36,9 +36,9 @@ define TB_CHECK_RUN
 	last=$$(grep -v '^- ' $$log | grep -v '^%' | grep -v '^$$' | tail -1); \
 	figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ' -); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal\|Assertion failed' $$log; then \
-		printf 'PASS  %-50s %6.2f s  %s\n' "$$name" $$seconds "$$figures"; \
+		printf 'PASS  %-66s %6.2f s  %s\n' "$$name" $$seconds "$$figures"; \
 	else \
-		printf 'FAIL  %-50s %6.2f s  %s\n' "$$name" $$seconds "$$last"; failed=1; \
+		printf 'FAIL  %-66s %6.2f s  %s\n' "$$name" $$seconds "$$last"; failed=1; \
 	fi;
 endef
 
