@@ -704,18 +704,26 @@ With no writes and no acknowledgments, every root gate over the tracker, the
 datapath and the replay unit stays closed, so these clocks stop. Idle power
 is then the leakage of every cell, the ungated trunk from the pin to the root
 gates, the few flops that sample every cycle (``link_up``, the ready flops)
-and the status crossing. The limit is
+and the status crossing. The free maps and the counters have root gates of
+their own, because synthesis puts no enable gate on a flop with a
+synchronous reset, and ungated they took 1.2 mW of idle power in the first
+routed design. The limit is
 
     P(leakage) + P(ungated tree) + P(always-on flops) <= 0.15 x P(full load).
 
-The macros are not counted on either side. Leakage at 100 C is expected to
-be the largest idle term, which is why SLVT is kept to the paths that need it.
+The macros are not counted on either side. Leakage at 100 C is a large idle
+term, so SLVT is kept to the paths that need it, and a last layout stage
+moves cells with setup slack to RVT on the routed design, keeping 20 ps of
+setup margin.
 
 IR drop
 ~~~~~~~
 
 Supply is fed at bump sites on the M9 straps, each rail on a 50 um pitch, not
-over every strap. On the 185 x 240 um core that is 4 x 5 = 20 sites per rail.
+over every strap. On the 193 x 251 um core that is 4 x 5 = 20 sites per rail,
+with the VSS sites half a pitch from the VDD sites. Each 16 um bump covers
+three M9 straps of its rail, and the analysis is fed at points along those
+straps under the bump.
 The static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV.
 
 ================================== ====== ==================
@@ -736,6 +744,14 @@ from a site to the farthest supply pin may therefore have at most
 18.9 mV / 8.5 mA = 2.2 ohm. The standard-cell current from the full-load run
 is added to that before the strap pitch is fixed. The macro powers are the
 specification's figures at full rate, so the drop is an estimate.
+
+The SRAMs draw about 200 mA of the 250 mA on VDD, and their current climbs
+from their M4 pins through the M7 landing straps to M8 and M9. The grid
+therefore has 1.6 um M8 straps at a 5.4 um pitch per net, 1.6 um M9 straps at
+5.556 um (nine pitches to one bump pitch, so that every bump lands on its
+rail's straps), and 0.288 um M7 landing straps at 5.4 um with two-cut via
+stacks, which give the channels between SRAM columns two stack columns of
+each net.
 
 Kit update
 ----------
