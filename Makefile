@@ -22,7 +22,8 @@ help:
 	@echo "make place      layout through placement"
 	@echo "make finish     layout through detailed routing and the final views; make gds for the GDS"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make signoff    whole sign-off run on the latest layout"
+	@echo "make signoff    layout to GDS and views, whole sign-off run and the own checks"
+	@echo "make views      hand-off views: GDS, LEF, netlist, SPEF and Liberty per corner, SDC, pin order"
 
 # Sign-off groups that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -47,8 +48,10 @@ check-slack: $(PLACE_DEF) $(FINAL_DEF)
 
 ci: function place early finish equivalence check-floorplan check-slack
 
-signoff:
-	signoff run $(CONFIG) -j 8
+# Rebuild to the GDS and the views, run the whole sign-off, then the own checks on its parasitics
+signoff: finish gds views
+	signoff run $(CONFIG) -j 8 --out build/signoff/whole
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff

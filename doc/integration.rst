@@ -11,9 +11,14 @@ Block view
 ----------
 
 The block is a rectangle of 197.3 x 255.2 um (run ``place-w3``). Its pins are
-placed by interface, and the pin order report of the layout flow
-(``build/seginus_dma/reports/pin_order.rpt``, written by ``make place``) is
-the pin order handed over.
+placed by interface. ``make views`` writes the hand-off views into
+``build/seginus_dma/views``: the GDS, the abstract (LEF), the netlist, the
+parasitics (SPEF) and a timing model (Liberty) for SS and for FF, the
+constraints of both modes, and the pin order by edge
+(``seginus_dma.pins.txt``), which is the pin order handed over. Each corner's
+views are written in a session of their own, and the timing models from
+constraints without port drivers. The models leave out the crossings'
+``-to`` exceptions, so they are slightly tighter than the block.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +50,12 @@ asynchronous and every crossing between them is inside the block. Each reset
 is synchronized inside the block. Hold each reset for its minimum length
 (*Seginus-dma interface*, section Resets) with both clocks running.
 
+The crossbar must return the ``generation`` field of each egress header in
+the acknowledgments of that line. Before a reset of both domains, and before
+a core reset that follows a fabric reset while ``CORE_READY`` still reads 0,
+it must drain or discard the acknowledgments of the lines sent earlier
+(*Seginus-dma interface*, section Reset generation).
+
 Timing budgets
 --------------
 
@@ -69,5 +80,8 @@ Power
 -----
 
 The SRAMs take 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``
-at full rate, 64 mW in all. The block's own static drop is held within its
-share of the 3% limit with bumps on the M9 straps on a 50 um pitch per rail.
+at full rate, 64 mW in all. The block's static drop was analyzed with 20
+bumps per rail on its M9 straps, on a 50 um pitch with the VSS bumps half a
+pitch from the VDD bumps. Place the top's bumps on the same sites
+(``power`` sources in the sign-off configuration), or give the block's drop
+its share of the 3% limit again for other sites.

@@ -1,7 +1,7 @@
 # Own checks
 
 CHECKS_BUILD ?= build/checks
-CHECKS_WORK ?= /var/cache/seginus-dma/checks
+CHECKS_WORK ?= $(CHECKS_BUILD)/work
 CHECKS_LAYOUT := build/seginus_dma
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CHECKS_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -90,7 +90,8 @@ slvt-cases:
 # Idle power against full load
 POWER_NETLIST ?= $(CHECKS_NETLIST)
 POWER_DEF ?= $(CHECKS_DEF)
-POWER_SPEF ?= $(wildcard $(CHECKS_LAYOUT)/final.spef)
+# Take the slow corner's parasitics of the last whole sign-off run when it exists
+POWER_SPEF ?= $(firstword $(wildcard build/signoff/whole/parasitics/SS.spef $(CHECKS_LAYOUT)/final.spef))
 POWER_WORK ?= $(CHECKS_WORK)/idle_power
 POWER_ANALYSIS ?= openroad -no_init -no_splash -exit -threads 3
 POWER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(POWER_NETLIST) SDC_FILE=$(FLOW_SDC)
