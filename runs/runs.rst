@@ -93,6 +93,80 @@ the core.
      - 94,464
      - 32,490 um², 67%
 
+   * - ``route-c2``
+     - 3cceed3 with the layout changes in progress (M8 1.8/10.8, M9 1.8/10.0)
+     - Detailed route, GDS
+     - +20.1
+     - 0
+     - +9.7
+     - 142
+     - 0
+     - 94,642 (no taps or fill)
+     - 32,468 um², 67%
+   * - ``ir-base``
+     - 3049bcd layout (``route-w3``), bumps on the old grid
+     - IR drop only: VDD 7.57%, VSS 11.02%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,464
+     - 32,490 um², 67%
+   * - ``route-c8``
+     - 3cceed3 with the changes of ``layout_closure.rst``
+     - Threshold swap, GDS
+     - +16.1 (sign-off +18.2)
+     - 0
+     - +9.8 (sign-off +9.1)
+     - 377
+     - 0
+     - 94,566 (no taps or fill)
+     - 32,485 um², 67%
+   * - ``partial-c8``
+     - as ``route-c8``
+     - electrical, clocks, ir, slack, routing, drc: all pass
+     - +18.2
+     - 0
+     - +9.1
+     - n/a
+     - 0 (routing check), drc passes
+     - 94,566
+     - 32,485 um², 67%
+   * - ``route-g0``
+     - a07602c (reset generation, free-map and counter gates)
+     - Threshold swap
+     - -7.2
+     - -13.8
+     - +9.3
+     - not kept
+     - 0
+     - not counted
+     - n/a
+   * - ``route-g1``
+     - 767abb2
+     - Threshold swap, GDS, views
+     - +20.0
+     - 0
+     - +9.0
+     - 1,159
+     - 0
+     - 96,747 (no taps or fill)
+     - 32,667 um², 67%
+   * - ``whole-2``
+     - 767abb2 layout, bench of d17b696
+     - Whole sign-off run on ``route-g1``: all pass but record
+     - +17.4
+     - 0
+     - +8.4
+     - n/a
+     - 0 (routing check), drc passes
+     - 96,747
+     - 32,667 um², 67%
+
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
-(``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``).
+(``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
+to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
+and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
+``route-g1``, ``whole-2``).

@@ -13,70 +13,73 @@ built with `WINDOWS` = 3 destination windows.
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout of run `route-w3`, drawn by `make final-picture` and scaled to
+*Routed layout of run `route-g1`, drawn by `make final-picture` and scaled to
 400 pixels. Bank 0 of the replay buffer fills the north part, bank 1 the south
 part, and the datapath runs west to east through the middle band.*
 
-**Status: not signed off.** The design is routed on its floorplan with no
-router violation, and a first whole sign-off run (`whole-1`, record in
-`runs/first_signoff.rst`) passes slack in both modes at every corner,
-routing, DRC, LVS, equivalence and the bench on the netlists; its misses stand
-in `signoff/pending`. Its verdict is SIGNOFF FAIL, because the items above
-were not yet on the pending list when it ran. Figures below come from commit `3049bcd` (runs
-`route-w3`, `whole-1` and the bench runs of that commit) unless the row names
-another run.
+**Status: not signed off.** The second whole sign-off run (`whole-2`, record
+in `runs/second_signoff.rst`) on the routed design of `route-g1` VERDICT_LINE
+Figures below come from commit `COMMIT_ID` (runs `route-g1`, `whole-2`, the
+own checks on `route-g1` and the bench runs of that commit) unless the row
+names another run.
 
-**RTL freeze** is declared at commit `3049bcd`. The outline is frozen with
-it: die 197.316 x 255.150 um (50,345 um²), core 192.996 x 250.830 um, 62.0%
-starting utilization. From now on an RTL change needs a reason from a report,
-a review or a failing test.
+**RTL freeze** was declared at commit `3049bcd`. Three RTL changes followed,
+each with its reason: the reset generation (review item R16, a failing case
+of the second review), root clock gates for the free maps and the counters
+(the idle power breakdown of `route-w3`) and the egress ready paths (setup
+miss of 7.2 ps at SS in the first flow run of the generation RTL). The
+outline is frozen: die 197.316 x 255.150 um (50,345 um²), core 192.996 x
+250.830 um, 62.0% starting utilization.
 
 ## Targets against results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup, SS with 5% OCV, both modes | WNS >= 0 | +12.5 ps | `whole-1` |
-| Hold, FF, both modes | WNS >= 0 | +5.6 ps | `whole-1` |
-| Skew at port registers | 5% of the period or 30 ps | 49.9 ps at 2 of 2,629 (pending) | `whole-1` |
-| SLVT share | at most 32% of cells | 11.9% (own check) | `route-w3` |
-| Static IR drop per rail | at most 3% | VDD 4.05%, VSS 3.38%, fed at the M9 pins only (pending) | `whole-1` |
-| Idle standard-cell power | at most 15% of full load | 15.24% (idle 4.52 mW, full 29.66 mW), wires estimated from placement (own check, pending) | `route-w3` |
+| Setup, SS with 5% OCV, both modes | WNS >= 0 | +17.4 ps | `whole-2` |
+| Hold, FF, both modes | WNS >= 0 | +8.4 ps | `whole-2` |
+| Setup margin kept for the kit update | 20 ps at SS | +17.4 ps (pending) | `whole-2` |
+| Skew at port registers | 5% of the period or 30 ps | sign-off clocks check passes; own check 17.5 ps (`clk`), 4.2 ps (`hclk`) | `whole-2`, `route-g1` |
+| Insertion delay at port registers, SS | reported | `clk` 295 to 327 ps (mean of all registers 310 ps), `hclk` 145 to 152 ps | own check, `route-g1` |
+| SLVT share | at most 32% of cells | 5.7% (own check) | `route-g1` |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 2.21%, fed at 20 bumps per rail on a 50 um pitch | `whole-2` |
+| Idle standard-cell power | at most 15% of full load | 7.68% (idle 2.418 mW, full 31.476 mW, sign-off parasitics at SS) | own check on `route-g1` |
 | Failover latency | at most 14 cycles | 11 cycles | bench `failover` |
 | Sustained ingress | 1000 lines per 1000 cycles | 1000 | bench `workload` |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle per slot | bench `ack_race` |
-| Size | about 80,000 placed cells (ceiling 160,000) | 94,464 routed, 14,000 of them hold and port buffers | `route-w3` |
+| Size | about 80,000 placed cells (ceiling 160,000) | 96,747 routed, about 16,000 of them hold and port buffers | `route-g1` |
 | Outline | 1.3 : 1 at 62% | core 193.0 x 250.8 um, 62.0% at the floorplan | `place-w3` |
-| Router violations | none | 0 | `route-w3` |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (pending), 20 of 20 | sign-off mutants check |
+| Router violations | none | 0 | `route-g1` |
+| Coverage | 90% of lines and branches | passes (sign-off coverage check) | `whole-2` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `whole-2` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-integration notes, the protocol models (`make model`), the RTL and its
-testbench (all twelve runs pass, coverage 99.7%), constraints for `func` and
-`shift`, and the layout flow from synthesis to the GDS with scan stitched into
-16 chains. The routed netlist is proved equal to the RTL.
+(`doc/interface.rst`), the review table with the six cases of the second
+review (`doc/design_review.rst`, R14 to R19), the integration notes, the
+protocol models (`make model`), the RTL and its testbench (twelve run
+entries, 19 tests, all pass), constraints for `func` and `shift`, the layout
+flow from synthesis to the GDS with scan stitched into 16 chains, the hand-off
+views (`make views`), and the own checks (scan shift, four-state reset, SLVT
+share, idle power, port-register skew and insertion delay), which all pass on
+`route-g1`. The routed netlist is proved equal to the RTL.
 
-Open, each listed in `signoff/pending` where a check fails:
+Open, each listed in `signoff/pending`:
 
-- static IR drop over 3% on both rails, because the bump sites on a 50 um
-  pitch are not yet given to the analysis;
-- 39 scan enable pins over the slew limit at SS, because the flow's repairs
-  skip the `scan_en` tree while the constraints hold it at 0;
-- the replay buffer's root clock gate over its capacitance limit, because the
-  SRAM clock buffers hang on it;
-- the crossing and unread-input entries added after `whole-1`, not yet re-run;
-- mutants, 24 of 30 against 26; the six survivors need a memory error that no
-  bench can inject through the ports, or change nothing visible;
 - the setup margin of 20 ps that the frozen design should keep for the kit
-  update (now +7.1 ps in the flow);
-- 94,464 placed cells against about 80,000, mostly hold buffers;
-- the idle power ratio, 15.24% against 15%;
-- skew at the two port registers that start scan chains, 49.9 ps against
-  44.4 ps;
+  update: 17.4 ps at sign-off, set by `ae_ready` and `pe_ready`, each of
+  which enables 640 output flops with 445 ps of the period spent outside;
+- hold after placement with ideal clocks (repaired after the clock tree);
+- the sign-off record, written by a run with `--record` once the design
+  passes;
 - the kit-update ECO.
+
+Weaknesses found and not yet answered: four mutants survive (a free-map
+compare stuck at 1 that leaks lines but cannot exhaust a bank with three
+windows, idle reads of bank 1, a clock gate's test enable stuck at 1, and one
+bit of the status copy of `ECC_CORRECTED`), and one control mutant (the reset
+value of the flag that marks a core reset for the generation) survives. The placed
+cell count is about 20% over the planned 80,000, mostly hold buffers.
 
 ## Building and testing
 
@@ -105,10 +108,12 @@ only when the content of its inputs changes.
 | `make finish`, `make gds` | clock trees, routing, final views and the GDS |
 | `make picture`, `make final-picture` | layout pictures |
 | `make scan-shift`, `make xprop`, `make slvt`, `make idle-power` | own checks of scan chains, unknowns after reset, SLVT share and idle power |
-| `make sim-verilator`, `make sim` | the twelve bench runs in Verilator and in the four-state simulator |
+| `make sim-verilator`, `make sim` | the twelve bench run entries in Verilator and in the four-state simulator |
+| `make port-skew`, `make own-checks` | port-register skew and insertion delay; every own check |
+| `make views` | hand-off views: GDS, LEF, netlist, SPEF and Liberty for SS and FF, SDC by mode, pin order |
 | `make function` | sign-off checks that need only the sources |
 | `make model` | protocol models (outside CI) |
-| `make signoff` | whole sign-off run |
+| `make signoff` | layout to the GDS and views, whole sign-off run, then the own checks |
 
 ## Layout of the repository
 
