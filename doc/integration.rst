@@ -10,7 +10,7 @@ floorplan and budgets are derived in *Seginus-dma specification*.
 Block view
 ----------
 
-The block is a rectangle of 197.3 x 255.2 um (run ``place-w3``). Its pins are
+The block is a rectangle of 197.424 x 255.420 um (run ``route-g1``). Its pins are
 placed by interface. ``make views`` writes the hand-off views into
 ``build/seginus_dma/views``: the GDS, the abstract (LEF), the netlist, the
 parasitics (SPEF) and a timing model (Liberty) for SS and for FF, the

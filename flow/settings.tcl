@@ -47,6 +47,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx1_*}
 set site_name asap7sc7p5t
 set core_utilization 0.62
 set aspect_ratio 1.3
+# Core frozen at RTL freeze, sized for the utilization and aspect ratio above (run route-g1)
+set frozen_core_width 193.104
+set frozen_core_height 251.100
 set outline_grid 2.16
 set core_margin 2.16
 set macro_halo 1.08

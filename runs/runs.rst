@@ -164,9 +164,24 @@ the core.
      - 96,747
      - 32,667 um², 67%
 
+   * - ``whole-3``
+     - be1d196
+     - Whole sign-off run with ``--record`` on ``route-g1``: SIGNOFF PASS
+     - +17.4
+     - 0
+     - +8.4
+     - n/a
+     - 0 (routing check), drc passes
+     - 96,747
+     - 32,667 um², 67%
+
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
 ``route-g1``, ``whole-2``).
+
+``runs/signoff.csv`` holds the main figures of ``whole-3``. It is written by
+``signoff run signoff/seginus_dma.toml --record`` and is not edited by hand;
+the sign-off's record check holds later runs within 2% of it.

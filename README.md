@@ -17,19 +17,27 @@ built with `WINDOWS` = 3 destination windows.
 400 pixels. Bank 0 of the replay buffer fills the north part, bank 1 the south
 part, and the datapath runs west to east through the middle band.*
 
-**Status: not signed off.** The second whole sign-off run (`whole-2`, record
-in `runs/second_signoff.rst`) on the routed design of `route-g1` VERDICT_LINE
-Figures below come from commit `COMMIT_ID` (runs `route-g1`, `whole-2`, the
-own checks on `route-g1` and the bench runs of that commit) unless the row
-names another run.
+**Status: frozen design signed off, kit-update ECO open.** The whole
+sign-off run `whole-3` on the routed design of `route-g1` gives SIGNOFF PASS
+(it records `runs/signoff.csv`), and every own check passes. The run before
+it, `whole-2` (record in `runs/second_signoff.rst`), passed every check but
+the record. The job is not done until the ECO database signs off on the
+updated kit too, and the frozen design keeps 17.4 ps of the 20 ps setup
+margin planned for that ECO. Figures below come from commit `be1d196` (runs
+`route-g1`, `whole-2`, `whole-3`, the own checks on `route-g1` and the bench
+runs of that commit) unless the row names another run.
 
 **RTL freeze** was declared at commit `3049bcd`. Three RTL changes followed,
 each with its reason: the reset generation (review item R16, a failing case
 of the second review), root clock gates for the free maps and the counters
 (the idle power breakdown of `route-w3`) and the egress ready paths (setup
 miss of 7.2 ps at SS in the first flow run of the generation RTL). The
-outline is frozen: die 197.316 x 255.150 um (50,345 um²), core 192.996 x
-250.830 um, 62.0% starting utilization.
+floorplan sized the core from the cell area until then, so these changes
+moved the outline given at freeze (die 197.316 x 255.150 um) by a few rows and
+sites. The outline of the signed-off design is now fixed in the layout
+settings and no longer follows the netlist: die 197.424 x 255.420 um
+(50,426 um²), core 193.104 x 251.100 um (48,488 um²), 61.98% starting
+utilization.
 
 ## Targets against results
 
@@ -47,7 +55,7 @@ outline is frozen: die 197.316 x 255.150 um (50,345 um²), core 192.996 x
 | Sustained ingress | 1000 lines per 1000 cycles | 1000 | bench `workload` |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle per slot | bench `ack_race` |
 | Size | about 80,000 placed cells (ceiling 160,000) | 96,747 routed, about 16,000 of them hold and port buffers | `route-g1` |
-| Outline | 1.3 : 1 at 62% | core 193.0 x 250.8 um, 62.0% at the floorplan | `place-w3` |
+| Outline | 1.3 : 1 at 62% | core 193.1 x 251.1 um (1.300 : 1), 61.98% at the floorplan | `route-g1` |
 | Router violations | none | 0 | `route-g1` |
 | Coverage | 90% of lines and branches | passes (sign-off coverage check) | `whole-2` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `whole-2` |
@@ -64,22 +72,20 @@ views (`make views`), and the own checks (scan shift, four-state reset, SLVT
 share, idle power, port-register skew and insertion delay), which all pass on
 `route-g1`. The routed netlist is proved equal to the RTL.
 
-Open, each listed in `signoff/pending`:
+Open (the first two stand in `signoff/pending`):
 
 - the setup margin of 20 ps that the frozen design should keep for the kit
   update: 17.4 ps at sign-off, set by `ae_ready` and `pe_ready`, each of
   which enables 640 output flops with 445 ps of the period spent outside;
 - hold after placement with ideal clocks (repaired after the clock tree);
-- the sign-off record, written by a run with `--record` once the design
-  passes;
 - the kit-update ECO.
 
 Weaknesses found and not yet answered: four mutants survive (a free-map
 compare stuck at 1 that leaks lines but cannot exhaust a bank with three
 windows, idle reads of bank 1, a clock gate's test enable stuck at 1, and one
 bit of the status copy of `ECC_CORRECTED`), and one control mutant (the reset
-value of the flag that marks a core reset for the generation) survives. The placed
-cell count is about 20% over the planned 80,000, mostly hold buffers.
+value of the flag that marks a core reset for the generation) survives. The
+placed cell count is about 20% over the planned 80,000, mostly hold buffers.
 
 ## Building and testing
 
