@@ -97,14 +97,17 @@ proc group_arrival {members} {
 }
 
 # Give each group a buffer fed from the tree net of its own gated clock that brings the group nearest
-# the mean register latency at the slow corner. The closest few by estimate are tried and timed. Each
-# buffer stands beside the driver of its net and drives the long wire to its channel itself, because
-# every ICG size has the same 92 fF limit, which the twelve wires overran when they hung on the gate.
+# the mean register latency at the slow corner, less the advance. The closest few by estimate are tried
+# and timed. Each group has two buffers. One stands beside the driver of its net and drives the long
+# wire to the channel, because every ICG size has the same 92 fF limit, which the twelve wires overran
+# when they hung on the gate. The other stands at the SRAM pins, because the 25 fF of each clock pin at
+# the end of a long M5 wire cost up to 210 ps (run route-h1).
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set target [mean_clock_arrival clk $setup_corner]
+set register_mean [mean_clock_arrival clk $setup_corner]
+set target [expr {$register_mean - $macro_clock_advance}]
 set out [open $report_dir/cts_macro_clocks.rpt w]
-puts $out [format "register_mean_ps %.1f" $target]
+puts $out [format "register_mean_ps %.1f\ntarget_ps %.1f" $register_mean $target]
 set group_index 0
 dict for {key members} $groups {
     set net_name [lindex $key 0]
@@ -126,12 +129,20 @@ dict for {key members} $groups {
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
         set estimate [expr {[arrival [$driver_inst getName]/[[$driver getMTerm] getName]] \
             + $macro_clock_wire_delay * $distance + $macro_clock_buffer_delay}]
-        lappend candidates [list [expr {abs($estimate - $target)}] $net]
+        lappend candidates [list $estimate $net]
     }
-    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_clock_tries - 1}]]
+    set candidates [lsort -real -index 0 $candidates]
 
-    # Insert the group buffer on the first candidate
-    set first [lindex $candidates 0 1]
+    # Insert the group buffer on the candidate nearest by estimate
+    set nearest ""
+    set nearest_error 1e9
+    foreach candidate $candidates {
+        if {abs([lindex $candidate 0] - $target) < $nearest_error} {
+            set nearest [lindex $candidate 1]
+            set nearest_error [expr {abs([lindex $candidate 0] - $target)}]
+        }
+    }
+    set first $nearest
     foreach member $members {
         [lindex $member 0] connect $first
     }
@@ -143,14 +154,35 @@ dict for {key members} $groups {
         -buffer_name macro_clkbuf_$group_index -net_name macro_clknet_$group_index
     foreach other [[[lindex $members 0 0] getNet] getITerms] {
         if {[$other isOutputSignal]} {
+            set pin_buffer [$other getInst]
+        }
+    }
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
+        -location [list $pin_x $pin_y] -buffer_name macro_clkdrv_$group_index -net_name macro_clkwire_$group_index
+    foreach other [[[$pin_buffer findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
             set input [[$other getInst] findITerm A]
         }
     }
 
-    # Time each candidate and keep the best
+    # Time the first candidate, shift every estimate by its error, and time the closest few again.
+    # The estimate leaves out the load of the long wire, which put the groups 10 to 120 ps late.
     set buffer [$input getInst]
-    set best ""
-    set best_error 1e9
+    place_beside_driver $buffer $first
+    estimate_parasitics -placement
+    set timed [group_arrival $members]
+    foreach candidate $candidates {
+        if {[lindex $candidate 1] eq $first} {
+            set offset [expr {$timed - [lindex $candidate 0]}]
+        }
+    }
+    set ranked {}
+    foreach candidate $candidates {
+        lappend ranked [list [expr {abs([lindex $candidate 0] + $offset - $target)}] [lindex $candidate 1]]
+    }
+    set candidates [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
+    set best $first
+    set best_error [expr {abs($timed - $target)}]
     foreach candidate $candidates {
         set net [lindex $candidate 1]
         $input disconnect
@@ -167,7 +199,8 @@ dict for {key members} $groups {
     $input connect $best
     place_beside_driver $buffer $best
     estimate_parasitics -placement
-    puts $out [format "group %d: %d SRAMs from %s, mean %.1f ps" $group_index [llength $members] [$best getName] [group_arrival $members]]
+    puts $out [format "group %d: %d SRAMs from %s, mean %.1f ps, estimate offset %.1f ps" $group_index \
+        [llength $members] [$best getName] [group_arrival $members] $offset]
     incr group_index
 }
 

@@ -42,6 +42,10 @@ proc corner_libs {corner} {
     return $libs
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx1_*}
+# Free the delay cells in RVT and LVT for hold repair alone, where they give about 1.6 times the delay
+# of a BUFx2 for their area. Left free for the other repairs, they became port buffers and setup
+# buffers (run route-h1). The SLVT ones stay barred.
+set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -124,8 +128,12 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_tries 10
 set macro_clock_buffer_delay 25
 set macro_clock_wire_delay 0.6
+# Clock the SRAMs ahead of the registers that write them. Their 50 ps hold time against a 20 ps clock
+# to output at FF took 4,900 hold buffers when they were clocked at the register mean (route-g1). The
+# write side has the setup slack for it, and the read path to the capture registers gains the same.
+set macro_clock_advance 90
 set hold_margin 10
-set macro_hold_margin 50
+set macro_hold_margin 20
 
 # Global route
 set route_signal_layers {M2 M7}
@@ -220,15 +228,23 @@ proc repair_slack {slew_margin} {
     }
     set_clock_uncertainty -hold $macro_hold_margin $pins
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+    repair_hold $hold_margin
 
     # Hold buffers on long wires can break the slew limit, and the slew repair can cost hold: repair
     # each once more
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+    repair_hold $hold_margin
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
     unset_clock_uncertainty -hold $pins
     repair_scan_enable $slew_margin
+}
+
+# Repair hold with the delay cells free
+proc repair_hold {margin} {
+    global hold_delay_cells repair_max_utilization
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $margin -max_utilization $repair_max_utilization
+    set_dont_use $hold_delay_cells
 }
 
 # Repair the scan enable tree. Both modes hold scan_en by case analysis, and the timer computes no

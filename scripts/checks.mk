@@ -124,3 +124,14 @@ port-skew-cases:
 		python3 scripts/port_skew.py --from-report --report $$case $(SKEW_LIMITS) && { echo "port-skew case $$case: passed"; exit 1; }; \
 		echo "port-skew case $$case: failed as it must"; \
 	done
+
+# Hold and port buffers by endpoint class, with the given parasitics or the flow's own extraction
+HOLD_LAYOUT ?= $(FLOW_BUILD)/final.odb
+HOLD_SPEF ?=
+.PHONY: hold-breakdown
+hold-breakdown:
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@$(FLOW_ENV) HOLD_THREADS=$(THREADS) HOLD_REPORT=$(FLOW_BUILD)/reports/hold_breakdown.rpt \
+		HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF="$(HOLD_SPEF)" $(PNR) scripts/hold_breakdown.tcl \
+		> $(FLOW_BUILD)/logs/hold_breakdown.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/hold_breakdown.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/hold_breakdown.rpt
