@@ -181,8 +181,10 @@ module dma_egress_alternate #(
     end
 
     // Output register
-    wire [HEADER_BITS-1:0] next_entry = from_store ? store_header[read_pointer] : correct_entry;
-    wire [511:0]           next_data  = from_store ? store_data[read_pointer] : correct_data;
+    // Select the next line by the store's state alone. While the register loads, from_store equals
+    // ~store_empty, so ae_ready is left to drive only the load enable of the 640 flops.
+    wire [HEADER_BITS-1:0] next_entry = store_empty ? correct_entry : store_header[read_pointer];
+    wire [511:0]           next_data  = store_empty ? correct_data : store_data[read_pointer];
 
     always @(posedge gated_clk) begin
         if (rst) begin

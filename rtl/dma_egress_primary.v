@@ -83,8 +83,11 @@ module dma_egress_primary (
                                         (read_pointer == 2'd1) ? store_header[1] : store_header[2];
     wire [511:0]           head_data  = (read_pointer == 2'd0) ? store_data[0] :
                                         (read_pointer == 2'd1) ? store_data[1] : store_data[2];
-    wire [HEADER_BITS-1:0] next_entry = from_store ? head_entry : push_entry;
-    wire [511:0]           next_data  = from_store ? head_data : push_data;
+
+    // Select the next line by the store's state alone. While the register loads, from_store equals
+    // ~store_empty, so pe_ready is left to drive only the load enable of the 640 flops.
+    wire [HEADER_BITS-1:0] next_entry = store_empty ? push_entry : head_entry;
+    wire [511:0]           next_data  = store_empty ? push_data : head_data;
 
     always @(posedge gated_clk) begin
         if (rst) begin
