@@ -52,8 +52,9 @@ set_output_delay {*}$core_outside -max 355 [get_ports in_ready]
 # East edge: egress streams, acknowledgments and link state
 set east_inputs [get_ports {pe_ready ae_ready pa_valid pa_ack[*] aa_valid aa_ack[*] link_up[*]}]
 set east_outputs [get_ports {pe_valid pe_header[*] pe_data[*] ae_valid ae_header[*] ae_data[*] pa_ready aa_ready}]
+set east_input_max 445
 set_input_delay {*}$core_outside -min 0 $east_inputs
-set_input_delay {*}$core_outside -max 445 $east_inputs
+set_input_delay {*}$core_outside -max $east_input_max $east_inputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 set_output_delay {*}$core_outside -max 400 $east_outputs
 

@@ -16,7 +16,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup at the slow corner with margin for the tree and the routes
+raise_ready_delay
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+read_sdc $sdc_file
 detailed_placement
 improve_placement
 check_placement

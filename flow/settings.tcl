@@ -116,6 +116,12 @@ set setup_margin 20
 # The repair on the routed design reads its own extraction, which showed setup about 6 ps better than
 # the extraction of the later stages (route-c8: +22.0 against +15.7 ps), so it aims that much higher
 set routed_setup_margin 28
+# The kit-update measurement cost the paths from ae_ready 29 ps and those from pe_ready 12 ps, with
+# every banned cell swapped and no repair, and a path from a port has no slack to borrow. Every
+# repair and the threshold swap time them with the input delay raised by this much, so that the frozen
+# design keeps that slack in hand for the ECO.
+set ready_ports {ae_ready pe_ready}
+set ready_setup_margin 15
 set slew_margin 10
 set cap_margin 10
 set repair_max_utilization 75
@@ -227,6 +233,7 @@ proc repair_slack {slew_margin} {
         }
     }
     set_clock_uncertainty -hold $macro_hold_margin $pins
+    raise_ready_delay
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
     repair_hold $hold_margin
 
@@ -237,6 +244,14 @@ proc repair_slack {slew_margin} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
     unset_clock_uncertainty -hold $pins
     repair_scan_enable $slew_margin
+}
+
+# Raise the input delay of the egress ready ports for a repair. Reading the constraints again
+# restores it.
+proc raise_ready_delay {} {
+    global ready_ports ready_setup_margin
+    set_input_delay {*}$::core_outside -max [expr {$::east_input_max + $ready_setup_margin}] -add_delay \
+        [get_ports $ready_ports]
 }
 
 # Repair hold with the delay cells free

@@ -95,6 +95,9 @@ proc cell_slew {outputs} {
     return $worst
 }
 
+# Keep the margin of the egress ready ports while swapping
+raise_ready_delay
+
 # Swap in rounds, from the cells with the most setup slack down. A round swaps every cell with at
 # least the margin and its step of slack to spare, then puts back those that fell under the margin
 # or whose outputs now switch slower than the slew bound. Slower data cells only add hold slack, and
@@ -142,6 +145,7 @@ foreach step $vt_swap_steps {
 }
 
 # Check that neither setup nor hold lost ground
+read_sdc $sdc_file
 set setup_after [worst_slack -max -corner $setup_corner]
 set hold_after [worst_slack -min -corner $hold_corner]
 report_slack vtswap
