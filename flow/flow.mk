@@ -127,3 +127,15 @@ $(FINAL_GDS): $(FLOW_STAMPS)/gds.sum
 $(FLOW_STAMPS)/final-picture.sum: $(FINAL_DEF)
 $(FINAL_PICTURE): $(FLOW_STAMPS)/final-picture.sum
 	$(call flow_stage,final-picture,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(VIEWER),flow/picture.tcl)
+
+# README picture: the routed floorplan, macros named and cells shaded by unit
+LAYOUT_PICTURE ?= doc/images/layout.png
+LAYOUT_RUN ?= route-h4
+FLOW_INPUTS_layout-picture := flow/layout_picture.py $(FINAL_DEF)
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+
+$(FLOW_STAMPS)/layout-picture.sum: $(FINAL_DEF)
+$(LAYOUT_PICTURE): $(FLOW_STAMPS)/layout-picture.sum
+	$(call flow_stage,layout-picture,$(PYTHON_EXE),flow/layout_picture.py --def $(FINAL_DEF) --out $@ --width 400 --caption "run $(LAYOUT_RUN)")

@@ -48,6 +48,19 @@ def bench_window(name, log_path):
     return start, end
 
 
+def bench_end(log_path):
+    """Just before the run's last time stamp, so that the window closes before the bench finishes."""
+    stamps = []
+    with open(log_path) as log:
+        for line in log:
+            stamp = re.match(r"\[(\d+(?:\.\d+)?) ns\]", line)
+            if stamp:
+                stamps.append(float(stamp.group(1)))
+    if not stamps:
+        fail(f"no time stamps in {log_path}")
+    return round(max(stamps) - 0.1, 1)
+
+
 def saif_token(name):
     return re.sub(r"([^\w$])", r"\\\1", name)
 
@@ -149,7 +162,7 @@ def convert_saif(source, target, scope, def_pins):
     return duration, len(nets), written
 
 
-def read_power(text, path):
+def read_power(text, path, names=tuple(name for name, _, _ in WINDOWS)):
     """Each window's group rows (internal, switching, leakage, total in W) and annotated pin count."""
     windows = {}
     current = None
@@ -166,7 +179,7 @@ def read_power(text, path):
             annotated = None
         elif row and current and row.group(1) in GROUPS:
             windows[current]["groups"][row.group(1)] = [float(row.group(k)) for k in range(2, 6)]
-    for name, _, _ in WINDOWS:
+    for name in names:
         if name not in windows:
             fail(f"{path}: no power report for the {name} window")
         missing = [group for group in GROUPS if group not in windows[name]["groups"]]
@@ -182,8 +195,9 @@ def judge(windows, limit, note):
         cells = [groups["Total"][k] - groups["Macro"][k] for k in range(4)]
         figures[name] = cells[3] * 1e3
         print(f"idle-power: {name:8s} standard cells {cells[3] * 1e3:8.3f} mW (internal {cells[0] * 1e3:.3f}, "
-              f"switching {cells[1] * 1e3:.3f}, leakage {cells[2] * 1e3:.3f}), macros "
-              f"{groups['Macro'][3] * 1e3:.3f} mW left out")
+              f"switching {cells[1] * 1e3:.3f}, leakage {cells[2] * 1e3:.3f}; clock {groups['Clock'][3] * 1e3:.3f}, "
+              f"sequential {groups['Sequential'][3] * 1e3:.3f}, combinational {groups['Combinational'][3] * 1e3:.3f}), "
+              f"macros {groups['Macro'][3] * 1e3:.3f} mW left out")
     if figures["workload"] <= 0:
         fail("full-load power is not positive")
     ratio = figures["idle"] / figures["workload"]
@@ -205,6 +219,8 @@ def main():
     parser.add_argument("--scope", default="power_window/bench/dut", help="the design in the activity file")
     parser.add_argument("--analysis", help="command that runs scripts/idle_power.tcl")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--workload-span", choices=("bench", "run"), default="bench",
+                        help="full-load window: the bench's FIGURE window, or the whole run from time 0")
     parser.add_argument("--limit", type=float, default=15.0, help="percent")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--from-log", help="judge the power reports of an earlier analysis log alone")
@@ -240,6 +256,8 @@ def main():
         start, end = bench_window(name, log_path)
         if status != 0:
             fail(f"{name} run ended with status {status}")
+        if name == "workload" and args.workload_span == "run":
+            start, end = 0, bench_end(log_path)
         print(f"idle-power: {name}: window {start} to {end} ns")
 
         saif = os.path.join(args.work, f"{name}.saif")

@@ -9,7 +9,12 @@ read_def $::env(POWER_DEF)
 foreach lib [concat [corner_libs $setup_corner] $macro_libs] {
     read_liberty $lib
 }
+# Propagate the clocks where the layout holds its clock tree (the tree builder's clkbuf_ cells), as the
+# flow does after the tree is built. With ideal clocks the report moves about 0.2 mW of internal power from
+# the clock group into the sequential one, at the same total, and the groups no longer compare with sign-off's.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $sdc_file
+puts "idle_power: clocks [expr {$::clock_tree_built ? {propagated through the clock tree} : {ideal}}]"
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10

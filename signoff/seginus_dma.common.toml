@@ -54,7 +54,11 @@ reason = "reserved bits of the acknowledgment and ingress header formats, and th
 # Supply bumps on the M9 straps, each rail on a 50 um pitch and VSS half a pitch over, as
 # scripts/bump_sources.py writes them from the routed DEF. Each 16 um pad is given as points along
 # the straps of its rail under it.
+# Power over the bench's full-load window, from the first line to the end of the workload, as the
+# own idle-power check reads it
 [power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9", 14.494, 8.675], ["M9", 14.494, 10.275], ["M9", 14.494, 11.875], ["M9", 14.494, 13.475], ["M9", 14.494, 15.075], ["M9", 14.494, 16.675], ["M9", 14.494, 18.275], ["M9", 14.494, 19.875], ["M9", 14.494, 21.475], ["M9", 8.938, 8.675], ["M9", 8.938, 10.275], ["M9", 8.938, 11.875], ["M9", 8.938, 13.475], ["M9", 8.938, 15.075], ["M9", 8.938, 16.675], ["M9", 8.938, 18.275], ["M9", 8.938, 19.875], ["M9", 8.938, 21.475],
     ["M9", 14.494, 58.675], ["M9", 14.494, 60.275], ["M9", 14.494, 61.875], ["M9", 14.494, 63.475], ["M9", 14.494, 65.075], ["M9", 14.494, 66.675], ["M9", 14.494, 68.275], ["M9", 14.494, 69.875], ["M9", 14.494, 71.475], ["M9", 8.938, 58.675], ["M9", 8.938, 60.275], ["M9", 8.938, 61.875], ["M9", 8.938, 63.475], ["M9", 8.938, 65.075], ["M9", 8.938, 66.675], ["M9", 8.938, 68.275], ["M9", 8.938, 69.875], ["M9", 8.938, 71.475],
