@@ -154,6 +154,9 @@ set route_seed 1
 
 # Threshold swap: slack in ps beyond the setup margin that a cell needs in each round
 set vt_swap_steps {120 50 20}
+# Put a cell back when it keeps less than the margin and this much, because the swaps of one round
+# add up on a shared path (route-h5 ended 0.7 ps under the margin)
+set vt_swap_guard 1.0
 # Keep swapped outputs 10% under the libraries' 320 ps slew limit at SS
 set vt_swap_max_slew 288
 

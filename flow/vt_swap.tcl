@@ -126,7 +126,7 @@ foreach step $vt_swap_steps {
             foreach entry $batch {
                 lassign $entry inst old target pins outputs
                 if {[$inst getMaster] ne $old
-                    && ([cell_slack $pins] < $setup_margin || [cell_slew $outputs] > $vt_swap_max_slew)} {
+                    && ([cell_slack $pins] < $setup_margin + $vt_swap_guard || [cell_slew $outputs] > $vt_swap_max_slew)} {
                     lappend back $entry
                 }
             }
