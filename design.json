@@ -72,7 +72,7 @@
       "+test=watermark_wrap,flush_boundary +seed=5,18",
       "+test=return_relink +seed=6",
       "+test=dense_reclaim,bank_collision +seed=7,16",
-      "+test=failover_load,ecc_inject +seed=8,19",
+      "+test=failover_load,ecc_inject,ecc_count +seed=8,19,20",
       "+test=registers,irq_merge +seed=9,17",
       "+test=reset_core,generation +seed=10,15 +verilator+rand+reset+2",
       "+test=reset_fabric +seed=11 +verilator+rand+reset+2",

@@ -178,6 +178,9 @@ module seginus_dma_tb;
   bit [15:0]          ack_pause[2] = '{16'h0, 16'h0};
   bit                 junk_acks = 0;
   bit [511:0]         line_queue[$];
+  bit                 rotate_windows = 0;
+  int                 rotate_next = 0;
+  bit                 error_every_lane = 0;
 
   // Acknowledgments placed on an exact edge
   longint             scheduled_cycle[$];
@@ -449,6 +452,8 @@ module seginus_dma_tb;
       w = $urandom_range(15, WINDOWS);
     else if (candidates.size() == 0)
       return;
+    else if (rotate_windows)
+      w = candidates[rotate_next++ % candidates.size()];
     else
       w = candidates[$urandom_range(candidates.size() - 1)];
     header[63:0] = {$urandom, $urandom};
@@ -462,6 +467,9 @@ module seginus_dma_tb;
     for (int lane = 0; lane < 8; lane++)
       if (in_data[64 * lane + 24 +: 40] == ERROR_MARK)
         in_data[64 * lane + 63] = ~in_data[64 * lane + 63];
+    if (error_every_lane)
+      for (int lane = 0; lane < 8; lane++)
+        in_data[64 * lane +: 64] = error_lane($urandom_range(63), -1);
     if (line_queue.size() != 0)
       in_data = line_queue.pop_front();
     in_valid = 1'b1;
@@ -1003,6 +1011,11 @@ module seginus_dma_tb;
       model.report_owed();
     end
     cycles(40);
+
+    // Hold the engine idle, so that the memory models see no enable
+    dma_bench_pkg::engine_idle = 1'b1;
+    cycles(32);
+    dma_bench_pkg::engine_idle = 1'b0;
   endtask
 
   task automatic check_counters(input string context_text);
@@ -1108,6 +1121,7 @@ module seginus_dma_tb;
     join
     wait_fabric_ready();
     cycles(8);
+    dma_bench_pkg::lines_tracked = 1'b1;
   endtask
 
   // Replay a few lines of window w and check their translated addresses
@@ -1179,7 +1193,9 @@ module seginus_dma_tb;
     pe_seen = 0;
     ae_seen = 0;
     $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+    dma_bench_pkg::engine_idle = 1'b1;
     cycles(3000);
+    dma_bench_pkg::engine_idle = 1'b0;
     $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
     if (pe_seen || ae_seen)
       fail("an egress offered a line with no writes");
@@ -2898,6 +2914,72 @@ module seginus_dma_tb;
     replay_and_return(w, count, {"generation, ", text});
   endtask
 
+  // Fabric reset with a COMMIT commit_wait hclk cycles after hresetn rises, or held in its first cycle at 0,
+  // and a core reset that starts delay clk cycles after hresetn rises. A core reset that starts before the
+  // status copy is back finds the count lost, so the core starts again at generation 1 as after power-up.
+  // One that starts later gets the next generation. The COMMIT reaches a core that has not been in reset
+  // since the fabric reset, so it advances nothing.
+  task automatic core_reset_after_fabric_reset(input int commit_wait, input int delay, ref int restarted,
+                                               ref int advanced);
+    bit [3:0] previous;
+    bit [3:0] value;
+    bit [31:0] status;
+    int w;
+
+    // Start from a generation other than 1, so that a count advanced by the COMMIT would show
+    if (model.generation == 4'd1) begin
+      pulse_core_reset();
+      wait_core_ready("generation: core reset before the sweep step");
+      for (int i = 0; i < WINDOWS; i++)
+        model.set_offset(i, committed_offset[i]);
+      expect_generation(4'd2, "core reset before the sweep step");
+    end
+    previous = model.generation;
+    fork
+      begin
+        pulse_fabric_reset();
+        if (commit_wait == 0)
+          ahb_write(REG_COMMIT, 32'h1, 1);
+        else begin
+          repeat (commit_wait)
+            @(posedge hclk);
+          ahb_write(REG_COMMIT, 32'h1);
+        end
+      end
+      begin
+        @(posedge hresetn);
+        repeat (delay)
+          @(negedge clk);
+        pulse_core_reset();
+      end
+    join
+    fabric_reset_shadow();
+    for (int i = 0; i < WINDOWS; i++)
+      model.set_offset(i, '0);
+    wait_core_ready("generation: core reset after a fabric reset");
+    wait_fabric_ready();
+
+    // Read the generation and send lines that carry it, confirmed as they arrive
+    poll_core_ready(status);
+    value = status[7:4];
+    if (!status[2])
+      fail($sformatf("generation: CORE_READY never reads 1 after the core reset at step %0d.%0d of the sweep",
+                     commit_wait, delay));
+    else if (value == 4'd1)
+      restarted++;
+    else if (value == previous + 4'd1)
+      advanced++;
+    else
+      fail($sformatf("generation: STATUS.GENERATION reads %0d after the core reset at step %0d.%0d, %s %0d",
+                     value, commit_wait, delay, "expected 1 or", previous + 4'd1));
+    model.status_generation(value, "core reset after a fabric reset");
+    $display("[%0t] COMMIT %0d hclk and core reset %0d clk cycles after hresetn rises: generation %0d, was %0d",
+             $realtime, commit_wait, delay, value, previous);
+    w = delay % WINDOWS;
+    burst_writes(w, 4);
+    settle_window(w);
+  endtask
+
   task automatic run_generation();
     received_t held[$];
     bit [3:0] generation_before;
@@ -2949,6 +3031,25 @@ module seginus_dma_tb;
     burst_writes(1, 60);
     wait_received(1, 60, "generation");
     stale_generation_acks(1, held, "fabric reset and core reset");
+
+    // Core resets swept over the return of the status copy after a fabric reset
+    // The COMMIT is held in the first cycle, or taken five cycles later, which launches its delivery an odd
+    // number of hclk cycles later. The sweep runs four times, because the phase of clk to hclk differs from
+    // one round to the next and the synchronizers move the boundary by a cycle with it.
+    begin
+      int restarted;
+      int advanced;
+      restarted = 0;
+      advanced = 0;
+      for (int round = 0; round < 4; round++)
+        for (int commit_wait = 0; commit_wait <= 5; commit_wait += 5)
+          for (int delay = 9; delay < 18; delay++)
+            core_reset_after_fabric_reset(commit_wait, delay, restarted, advanced);
+      $display("[%0t] generation: %0d core resets found the count lost, %0d advanced it", $realtime, restarted,
+               advanced);
+      if (restarted == 0 || advanced == 0)
+        fail("generation: the sweep no longer spans the return of the status copy after a fabric reset");
+    end
   endtask
 
   // Single-bit and double-bit errors in stored lines
@@ -3060,6 +3161,52 @@ module seginus_dma_tb;
     ack_pause[0][w] = 0;
   endtask
 
+  // ECC_CORRECTED past bit 22, with every window on its alternate path and one error in every lane
+  localparam longint ECC_COUNT_TARGET = 64'h40_0000 + 64'd1024;
+
+  task automatic run_ecc_count();
+    longint start_cycle;
+    longint start_replayed;
+    longint next_report;
+    longint rate;
+    bit [31:0] value;
+    acks_normal();
+    flush_rate[0] = 0;
+    flush_rate[1] = 0;
+    link_ctl = '0;
+    cycles(4);
+    rotate_windows = 1;
+    error_every_lane = 1;
+    start_cycle = cycle;
+    start_replayed = model.lines_replayed;
+    next_report = 64'h8_0000;
+    $display("[%0t] every window on its alternate path, %0d lanes to correct", $realtime, ECC_COUNT_TARGET);
+    traffic(1000, ALL_WINDOWS);
+    while (model.ecc_corrected < ECC_COUNT_TARGET && total_errors() == 0 &&
+           cycle - start_cycle < ECC_COUNT_TARGET / 4) begin
+      cycles(1000);
+      rate = (model.lines_replayed - start_replayed) * 1000 / (cycle - start_cycle);
+      if (model.ecc_corrected >= next_report) begin
+        $display("[%0t] %0d lanes corrected, %0d lines per kcycle on the alternate egress", $realtime,
+                 model.ecc_corrected, rate);
+        next_report += 64'h8_0000;
+      end
+    end
+    ingress_on = 0;
+    if (model.ecc_corrected < ECC_COUNT_TARGET)
+      fail($sformatf("ecc_count: %0d lanes corrected in %0d cycles", model.ecc_corrected, cycle - start_cycle));
+    else if (rate < 950)
+      fail($sformatf("ecc_count: three windows on their alternate paths send %0d lines per kcycle", rate));
+    error_every_lane = 0;
+    rotate_windows = 0;
+    for (int w = 0; w < WINDOWS; w++)
+      return_window(w);
+    settled_read(REG_ECC_CORRECTED, value);
+    $display("[%0t] ECC_CORRECTED %0d", $realtime, value);
+    if (value != 32'(model.ecc_corrected) || !value[22])
+      fail($sformatf("ecc_count: ECC_CORRECTED reads %h, expected %h", value, 32'(model.ecc_corrected)));
+  endtask
+
   // Start the next test of the list from both resets
   task automatic restart();
     ingress_on = 0;
@@ -3068,6 +3215,8 @@ module seginus_dma_tb;
     window_hold = '0;
     bad_rate = 0;
     line_queue.delete();
+    rotate_windows = 0;
+    error_every_lane = 0;
     pe_ready_rate = 1000;
     ae_ready_rate = 1000;
     link_ctl = '1;
@@ -3098,8 +3247,16 @@ module seginus_dma_tb;
   // Watchdog
   initial begin
     real limit_ns;
-    if ($value$plusargs("limit_ns=%f", limit_ns) == 0)
+    string test_text;
+    string tests[$];
+    if ($value$plusargs("limit_ns=%f", limit_ns) == 0) begin
       limit_ns = 400000.0;
+      if ($value$plusargs("test=%s", test_text) != 0)
+        split_list(test_text, tests);
+      foreach (tests[i])
+        if (tests[i] == "ecc_count")
+          limit_ns += 700000.0;
+    end
     #(limit_ns);
     $display("BENCH FAIL watchdog expired at %0t in test %s", $realtime, test_name);
     $finish;
@@ -3142,6 +3299,8 @@ module seginus_dma_tb;
       failover_timing[w] = 0;
     end
 
+    dma_bench_pkg::engine_idle = 1'b0;
+    dma_bench_pkg::lines_tracked = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 16'h0;
@@ -3205,6 +3364,7 @@ module seginus_dma_tb;
         "irq_merge": run_irq_merge();
         "flush_boundary": run_flush_boundary();
         "ecc_inject": run_ecc_inject();
+        "ecc_count": run_ecc_count();
         default: begin
           known = 0;
           fail($sformatf("unknown test %s", test_name));

@@ -1,4 +1,16 @@
-// Single-port RAM model, 256 x 64, with error injection
+// Single-port RAM model, 256 x 64, with error injection and access checks
+
+// Bench state that the model reads. It stands in this file because a model can't name the testbench's
+// modules, and every build of the model then has it. Both flags stay 0 under a bench that sets neither.
+package dma_bench_pkg;
+
+    // No write, read or replay can be in flight, so no macro may be enabled
+    bit engine_idle = 1'b0;
+
+    // The power-up reset has acted, so writes from here on follow the free map
+    bit lines_tracked = 1'b0;
+
+endpackage
 
 module fakeram_256x64 (
     output reg [63:0] rd_out,
@@ -14,9 +26,16 @@ module fakeram_256x64 (
     // in RTL and in netlists, where the macro instances have other names.
     localparam [39:0] ERROR_MARK = 40'hECC0DDBEEF;
 
-    reg [63:0] mem [0:255];
-    reg [63:0] flips;
-    integer    j;
+    reg [63:0]  mem [0:255];
+    reg [63:0]  flips;
+    reg [255:0] written;
+    integer     lowest_unwritten;
+    integer     j;
+
+    initial begin
+        written = 256'd0;
+        lowest_unwritten = 0;
+    end
 
     always @(*) begin
         flips = 64'd0;
@@ -40,6 +59,29 @@ module fakeram_256x64 (
             rd_out <= mem[addr_in];
         end else begin
             rd_out <= 64'bx;
+        end
+    end
+
+    // Check that an idle engine keeps the macro disabled
+    always @(posedge clk) begin
+        if (dma_bench_pkg::engine_idle && ce_in !== 1'b0)
+            $error("fakeram_256x64 %m: ce_in is %b while the engine is idle", ce_in);
+    end
+
+    // Check that each bank's free map gives its lowest free line
+    // A line is picked only while every lower line is in use, so a write never reaches a line above the
+    // lowest one not yet written since the power-up reset. A line lost from the map leaves such a gap.
+    always @(posedge clk) begin
+        if (!dma_bench_pkg::lines_tracked) begin
+            written = 256'd0;
+            lowest_unwritten = 0;
+        end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+            if (addr_in > lowest_unwritten)
+                $error("fakeram_256x64 %m: line %0d written while line %0d never was", addr_in,
+                       lowest_unwritten);
+            written[addr_in] = 1'b1;
+            while (lowest_unwritten < 256 && written[lowest_unwritten])
+                lowest_unwritten = lowest_unwritten + 1;
         end
     end
 
