@@ -5,16 +5,16 @@ seginus_dma,bench_idle_start_ns,222
 seginus_dma,bench_lines_per_kcycle,1000
 seginus_dma,bench_workload_end_ns,6406
 seginus_dma,bench_workload_start_ns,577
-seginus_dma,cell_area_um2,16978.3
+seginus_dma,cell_area_um2,16098.2
 seginus_dma,core_area_um2,48488.4
 seginus_dma,die_area_um2,50426
 seginus_dma,excepted_endpoints,1804
 seginus_dma,exceptions,12
-seginus_dma,hold_slack_ns,0.008385
+seginus_dma,hold_slack_ns,0.008966
 seginus_dma,max_delays_ns,21.776
 seginus_dma,period_ns,0.888
-seginus_dma,power_mw,158.238
-seginus_dma,setup_slack_ns,0.017391
-seginus_dma,synth_cells,70515
+seginus_dma,power_mw,158.942
+seginus_dma,setup_slack_ns,0.019392
+seginus_dma,synth_cells,69359
 seginus_dma,timed_endpoints,115276
-seginus_dma,wire_length_um,1.08078e+06
+seginus_dma,wire_length_um,1.08487e+06
