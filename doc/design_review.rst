@@ -10,7 +10,9 @@ argument (see the run list in ``design.json``).
 Items R14 to R19 come from a second check of the plan, made after the RTL was
 written. Each was run on the design as it stood. Only R16 failed there and
 led to a change of the design; the others were already prevented and now have
-a directed run.
+a directed run. Items R20 to R24 come from a review of the signed-off frozen
+design (the README, the run records, the constraints, the floorplan script,
+the sign-off configuration and the layout picture) before the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,54 @@ a directed run.
      - Already settled in the specification: the watermark is the first
        unflushed sequence and a flush may name the next sequence.
      - ``flush_boundary``
+   * - R20
+     - Hold and port buffers were about 17,600 of the 96,747 routed cells,
+       and each one is a cell that the kit update's capacitance can push
+       back into violation.
+     - Moderate
+     - The SRAMs were clocked up to 190 ps after the registers that write
+       them. Each SRAM group now has a buffer at its pins, the SRAM hold
+       margin of the repair is 20 ps instead of 50, and hold repair uses
+       RVT and LVT delay cells. The scan inputs stay padded (see the
+       record). The routed design has 89,107 cells.
+     - ``make hold-breakdown``; runs ``route-h2`` to ``route-h6``; ``whole-4``
+   * - R21
+     - The paths from ``ae_ready`` and ``pe_ready`` had 17.4 ps at sign-off
+       against the 20 ps planned for the kit update, and no slack to borrow.
+     - Serious
+     - Measured first: with every banned cell swapped and the updated RC,
+       they lost 29 and 12 ps. The next line of each egress is now selected
+       by the store's state (an RTL change after freeze), and the repairs
+       keep 15 ps more on the ready ports. The update now leaves them at
+       +21.7 and +31.3 ps with no repair.
+     - ``make eco-measure`` (``measure-g1``, ``measure-h6``); the whole
+       bench, whose stalled-egress phases drive both output registers
+   * - R22
+     - Five mutants survived: a free-map line cleared on every pick, bank 1's
+       chip enable held on while idle, a window gate's test enable held at 1,
+       bit 22 of the held ECC_CORRECTED count, and the reset value of the
+       generation's core-reset flag.
+     - Moderate
+     - Better tests, no change of the design: checks in the bench's SRAM
+       model (the lowest line written first, no chip enable while idle), a
+       run of 525,000 corrected lines, and a core reset swept over the
+       cycles after a fabric reset. The window gate's test enable changes no
+       register and is listed as a weakness.
+     - ``dense_reclaim``, ``ecc_count``, ``generation``; mutants 29 of 30,
+       20 of 20 in control
+   * - R23
+     - Sign-off gave 158.24 mW and the own check 31.476 mW of standard-cell
+       power, and the hand-off quotes both.
+     - Minor
+     - The standard-cell parts differed by their window alone (0.7% over
+       the same run). Sign-off now takes the bench's full-load window. Its
+       SRAM figure adds the specification's SRAM power to the kit view's
+       own, which the integration notes state.
+     - ``scripts/power_breakdown.py``; ``runs/power_figures.rst``
+   * - R24
+     - The README's picture showed routing in which neither the macros nor
+       the bands could be told apart.
+     - Minor
+     - The picture now outlines and names each SRAM by bank and lane and
+       shades the standard cells by unit, without wires.
+     - ``make layout-picture``

@@ -476,6 +476,35 @@ built with ``WINDOWS`` = 3. Every other figure on this page that depends on
 ``WINDOWS`` is given for 3 unless it says otherwise. The outline is sized by
 the floorplan script from the synthesized netlist, as described below.
 
+Routed size
+~~~~~~~~~~~
+
+The routed frozen design (``route-h6``) holds about 89,000 cells, not the
+80,000 of the plan. The plan's 16,000 cells for trees, repair and hold
+buffers come to about 20,000.
+
+=============================================== =======
+Cells of ``route-h6``                           Count
+=============================================== =======
+Synthesized cells kept (of 69,379)              68,726
+SRAMs                                           20
+Hold delay cells and buffers                    10,721
+Setup repair buffers and rebuilt gates          6,774
+Port buffers                                    2,067
+Clock tree and SRAM clock buffers               677
+Slew repair buffers                             122
+Total                                           89,107
+=============================================== =======
+
+The hold cells are mostly one ``HB1xp67`` at a scan input (7,256 of them) or
+a functional flop (2,547). A scan input has about 9 ps of hold at zero skew,
+under the flow's 10 ps margin, and the cells that the setup repair speeds up
+at the clock tree are slowed again by the threshold swap after routing, so
+three quarters of these ends would meet hold without their cell. The setup
+buffers drive the 512-bit datapaths and the link-down and epoch fan-out. None
+of these cells can be removed without giving up hold margin or setup, so the
+planned size of the block is corrected to about 89,000 placed cells.
+
 Floorplan
 ---------
 
@@ -576,14 +605,32 @@ share. The tightest group is the east inputs, whose boundary flops sit in the
 east strip next to their pins. Port drivers are modelled as
 ``BUFx4_ASAP7_75t_R`` and loads as 5 fF.
 
+``ae_ready`` and ``pe_ready`` are the exception, because each one is the load
+enable of the 640 flops of its egress output register, which sit along the
+east edge. The next line of each output register is selected by the store's
+state alone, since while the register loads the store's output is taken
+exactly when it is not empty, so the ready input reaches no data select.
+Every repair and the threshold swap time these two ports with 15 ps more
+input delay than the constraints give, which the kit update needs there
+(see Kit update).
+
 Clock tree
 ~~~~~~~~~~
 
 The ``clk`` pin is at the middle of the south edge. The tree runs north into
-the middle band, and the root gates sit close to it. The SRAM clock pins hang
-on the branches of their channel registers, not on a separate macro tree, so
-each macro is balanced with the registers that launch into it and capture
-from it. The west and east port registers are about 185 um apart. Their
+the middle band, and the root gates sit close to it. The SRAM clock pins are
+taken off the tree while it is built, so that they get no macro tree of their
+own. The SRAMs are then grouped by the channel that their clock pins face, and
+each group of one or two gets two ``BUFx12`` buffers: one beside the driver of
+a net of the replay unit's gated clock, which drives the long wire to the
+channel, and one at the clock pins, because 25 fF of pin load at the end of a
+long M5 wire cost up to 210 ps. The feeding net is chosen by timing: the
+nearest by estimate is timed, every estimate is shifted by its error, and the
+closest ten are timed again. The target is 90 ps ahead of the register mean,
+so that the SRAMs' 50 ps hold time needs no padding on the write pins. The
+replay unit's root gate already gives about 185 ps, so every group takes the
+gate's own output net and ends near the register mean (291 to 337 ps against
+312 ps in ``route-h2``). The west and east port registers are about 185 um apart. Their
 branches are balanced to keep the skew at port registers within 30 ps. The
 ``hclk`` tree serves only the register file and the fabric side of the
 crossings at the south-west.
@@ -695,7 +742,10 @@ Threshold voltage
 
 LVT is unrestricted. SLVT is used only where repair needs it, up to the
 specification's 32% of cells, because its leakage counts in full in the idle
-figure and its four-input cells are banned by the kit update.
+figure and its four-input cells are banned by the kit update. Hold repair
+alone may use the RVT and LVT delay cells (``HB1xp67`` to ``HB4xp67``), which
+give about 1.6 times the delay of a ``BUFx2`` for their area. They are barred
+from every other repair, where they would become slow port and setup buffers.
 
 Idle power
 ~~~~~~~~~~
@@ -789,6 +839,28 @@ cells, so the ECO is planned as a repair round rather than swaps alone. It
 swaps each banned cell for its nearest allowed equivalent, then repairs setup
 and hold under the new RC by resizing, buffering and restructuring, with
 incremental placement and routing.
+
+Measured margin
+~~~~~~~~~~~~~~~
+
+``make eco-measure`` times the frozen database under the updated kit with
+every banned instance swapped for its nearest allowed master and no repair.
+On ``route-g1`` setup at SS fell from +20.0 to -54.3 ps, the swaps alone
+giving -44.5 ps and the capacitance alone -6.5 ps, and hold at FF did not
+move. The paths from ``ae_ready`` lost 29.0 ps and those from ``pe_ready``
+12.3 ps. Those paths start at a port and have no slack to borrow, where the
+ECO's repair can size and buffer every other path, so the margin that the
+ECO needs is the loss on the ready paths.
+
+After the ready inputs were taken off the data selects and given 15 ps more
+in the repairs, ``route-h6`` loses 6.7 ps from ``ae_ready`` (28.3 to
+21.7 ps) and 8.0 ps from ``pe_ready`` (39.2 to 31.3 ps), so the ECO needs at
+least 8 ps on the ready paths. The frozen design keeps 28.3 ps there in
+the flow's extraction, and sign-off (``whole-4``) reads +29.3 ps from
+``ae_ready`` and +45.9 ps from ``pe_ready``, with +19.4 ps on the worst path
+of the design. The other paths fall to -82.2 ps, nearly all through
+the 863 swapped four-input SLVT cells of the control unit, and the ECO repairs
+them.
 
 The nets expected to suffer most are the long M2 to M4 nets without
 repeaters and the high-fanout nets whose load is mostly wire.

@@ -174,14 +174,114 @@ the core.
      - 0 (routing check), drc passes
      - 96,747
      - 32,667 um², 67%
+   * - ``route-h1``
+     - bd7d9f4 in progress (delay cells free for every repair)
+     - Threshold swap
+     - +5.3
+     - 0
+     - +9.6
+     - not kept
+     - 0
+     - 92,071
+     - not counted
+   * - ``route-h2``
+     - bd7d9f4
+     - Threshold swap, GDS
+     - +19.6
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 91,165
+     - 31,957 um², 66%
+   * - ``partial-h2``
+     - bd7d9f4
+     - Sign-off without the function group on ``route-h2``: 21 checks pass
+     - +17.3
+     - 0
+     - +9.0
+     - n/a
+     - 0 (routing check), drc passes
+     - 91,145
+     - 31,717 um², 65%
+   * - ``measure-g1``
+     - ``route-g1`` under the updated kit, no repair
+     - Timing only
+     - -54.3
+     - -4,518
+     - +9.0
+     - n/a
+     - n/a
+     - 96,767
+     - n/a
+   * - ``route-h3``
+     - a31efa4
+     - Threshold swap
+     - +20.1
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 88,692
+     - n/a
+   * - ``route-h4``
+     - 1969217
+     - Threshold swap
+     - +20.1
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 89,107
+     - 31,787 um², 66%
+   * - ``route-h5``
+     - 1969217 with a hold margin of 5 ps and the swap guard
+     - Threshold swap
+     - +21.0
+     - 0
+     - +8.8
+     - not kept
+     - 0
+     - 87,950
+     - n/a
+   * - ``route-h6``
+     - 54fdd53
+     - Threshold swap, GDS, views
+     - +21.1
+     - 0
+     - +9.0
+     - 1,223
+     - 0
+     - 89,107
+     - 31,787 um², 66%
+   * - ``measure-h6``
+     - ``route-h6`` under the updated kit, no repair
+     - Timing only
+     - -82.2
+     - -13,386
+     - +9.2
+     - n/a
+     - n/a
+     - 89,107
+     - n/a
+   * - ``whole-4``
+     - 7111719
+     - Whole sign-off run with ``--record`` on ``route-h6``: SIGNOFF PASS
+     - +19.4
+     - 0
+     - +9.0
+     - n/a
+     - 0 (routing check), drc passes
+     - 89,087
+     - 31,547 um², 66%
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``).
 
-``runs/signoff.csv`` holds the main figures of ``whole-3``. It is written by
+``runs/signoff.csv`` holds the main figures of ``whole-4``. It is written by
 ``signoff run signoff/seginus_dma.toml --record`` and is not edited by hand;
 the sign-off's record check holds later runs within 2% of it.
