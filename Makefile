@@ -13,17 +13,19 @@ include flow/flow.mk
 include tb/tb.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci function early check-floorplan check-slack signoff clean
 
 help:
-	@echo "make ci         what CI runs: bench checks, flow through placement, early sign-off, equivalence, floorplan check"
+	@echo "make ci         what CI runs: bench checks, both levels' layouts, early sign-off, equivalence, floorplan check"
 	@echo "make function   sign-off function checks on the RTL (lock, design, bench)"
 	@echo "make place      layout through placement"
 	@echo "make finish     layout through detailed routing and the final views; make gds for the GDS"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make signoff    layout to GDS and views, whole sign-off run and the own checks"
-	@echo "make views      hand-off views: GDS, LEF, netlist, SPEF and Liberty per corner, SDC, pin order"
+	@echo "make eco        kit-update ECO on the frozen database, its GDS and changed-instance report"
+	@echo "make signoff    both levels to GDS and views, a whole sign-off run of each and the own checks"
+	@echo "make views      hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty per corner, SDC, pin order"
 
 # Sign-off groups that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -46,29 +48,59 @@ check-slack: $(PLACE_DEF) $(FINAL_DEF)
 		--report $(REPORTS)/final_timing.rpt --report $(REPORTS)/droute_summary.rpt \
 		--count router_violations --count antenna_violations --pending signoff/pending --stage final
 
-ci: function place early finish equivalence check-floorplan check-slack
+ci: function place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks
 
-# Rebuild to the GDS and the views, run the whole sign-off, then the own checks on its parasitics
-signoff: finish gds views
+# ECO level: its netlist against the RTL, and its constraints and taps
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+.PHONY: eco-equivalence eco-early eco-own-checks
+eco-equivalence: $(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO_BUILD)/final.v
+
+eco-early: $(ECO_BUILD)/final.def
+	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/final.def --out build/signoff/early_eco
+
+# Own checks of the frozen level on the ECO database, with the parasitics of its whole sign-off run.
+# The ECO keeps the scan chains, so their report is the frozen level's.
+ECO_SIGNOFF_SPEF := build/signoff/whole_eco/parasitics/SS.spef
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(ECO_BUILD) CHECKS_WORK=$(CHECKS_BUILD)/eco \
+		SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.rpt PLATFORM_DIR=$(ECO_PLATFORM) \
+		POWER_SPEF=$(ECO_SIGNOFF_SPEF) SKEW_SPEF=$(ECO_SIGNOFF_SPEF)
+
+# Rebuild both levels to the GDS and the views, run the whole sign-off of each, then the own checks on
+# each with its parasitics
+signoff: finish gds eco views
 	signoff run $(CONFIG) -j 8 --out build/signoff/whole
+	signoff run $(ECO_CONFIG) -j 8 --out build/signoff/whole_eco
 	$(MAKE) own-checks
+	$(MAKE) eco-checks eco-own-checks
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff
 
-# Hand-off views: GDS, abstract, netlist, parasitics and timing model per corner, constraints by mode
-VIEW_DIR := build/$(DESIGN)/views
+# Hand-off views of a level: GDS, abstract, netlist, parasitics and timing model per corner, constraints
+# by mode, pin order. The arguments are the level's build folder, its platform folder (the ECO's holds
+# the updated RC) and its view folder.
 VIEW_CORNERS := SS FF
-VIEW_SDC := $(VIEW_DIR)/$(DESIGN).model.sdc
-.PHONY: views
-views: $(FINAL_GDS) $(FINAL_DEF)
-	@mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(VIEW_SDC)
+define level_views
+	@mkdir -p $(3)
+	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(3)/$(DESIGN).model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) \
-			$(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+		PLATFORM_DIR=$(2) BUILD_DIR=$(1) NETLIST=$(1)/final.v SDC_FILE=$(FLOW_SDC) VIEW_DIR=$(3) \
+			VIEW_CORNER=$$corner VIEW_SDC=$(3)/$(DESIGN).model.sdc \
+			$(PNR) flow/views.tcl > $(3)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(3)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FLOW_BUILD)/final.v $(VIEW_DIR)/
-	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+	cp $(1)/final.gds $(1)/final.v $(3)/
+	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(3)/
+	ls -l $(3)
+endef
+
+VIEW_DIR := build/$(DESIGN)/views
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+.PHONY: views frozen-views eco-views
+views: frozen-views eco-views
+frozen-views: $(FINAL_GDS) $(FINAL_DEF)
+	$(call level_views,$(FLOW_BUILD),$(PLATFORM_DIR),$(VIEW_DIR))
+eco-views: $(ECO_BUILD)/final.gds $(ECO_PLATFORM)/setRC.tcl
+	$(call level_views,$(ECO_BUILD),$(ECO_PLATFORM),$(ECO_VIEW_DIR))
