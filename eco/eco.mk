@@ -21,7 +21,7 @@ ECO_START_SUM := $(ECO_BUILD)/start.sha256
 ECO_CHECK_DIR ?= $(ECO_BUILD)/check_rc
 ECO_COUNT_DIR := $(ECO_BUILD)/banned_count
 ECO_MEASURE := $(ECO_BUILD)/measure
-ECO_TCL := eco/common.tcl flow/settings.tcl
+ECO_TCL := eco/common.tcl flow/settings.tcl tools/layout_hooks.tcl
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(ECO_START) SDC_FILE=constraints/$(ECO_DESIGN).func.sdc \
 	ECO_START=$(ECO_START) ECO_THREADS=$(ECO_THREADS) ECO_STOCK_RULES=$(ECO_STOCK_RULES) ECO_STOCK_RC=$(ECO_STOCK_RC)
 

@@ -115,7 +115,7 @@ while {1} {
     # because by default the repair also pads ends that meet it: on the frozen snapshot that took 2,687
     # buffers for 3 ends under a margin of 10 ps.
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -hold_missed_only
+    repair_hold_missed $hold_margin $repair_max_utilization
     set_dont_use $hold_delay_cells
     set last_masters [note_step $steps hold $block $last_masters]
 

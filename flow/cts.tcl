@@ -104,7 +104,7 @@ proc group_arrival {members} {
 # the end of a long M5 wire cost up to 210 ps (run route-h1).
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk $setup_corner]
+set register_mean [clock_mean_arrival clk $setup_corner]
 set target [expr {$register_mean - $macro_clock_advance}]
 set out [open $report_dir/cts_macro_clocks.rpt w]
 puts $out [format "register_mean_ps %.1f\ntarget_ps %.1f" $register_mean $target]

@@ -16,7 +16,7 @@ detailed_route -output_drc $report_dir/droute_drc.rpt -or_seed $route_seed -verb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 raise_ready_delay
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin 0 \
+repair_extracted_routes -setup_margin $routed_setup_margin -hold_margin 0 \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
     -route_args [list -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end]]
 read_sdc $sdc_file

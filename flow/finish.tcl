@@ -33,7 +33,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/final.v
 
 # Time the extracted layout behind the tree
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_from_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -5,6 +5,8 @@ FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_NETLIST ?= $(SYNTH_OUT)
 FLOW_SDC ?= constraints/$(FLOW_DESIGN).func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# Python with the KLayout module, for the GDS merge and the pictures
+PYTHON_EXE ?= python3
 
 PLACE_DEF := $(FLOW_BUILD)/place.def
 PLACE_NETLIST := $(FLOW_BUILD)/place.v
@@ -38,20 +40,20 @@ gds: $(FINAL_GDS)
 final-picture: $(FINAL_PICTURE)
 
 # Inputs of each stage, by content
-FLOW_INPUTS_floorplan := flow/floorplan.tcl flow/pins.tcl flow/settings.tcl $(FLOW_NETLIST)
-FLOW_INPUTS_pdn := flow/pdn.tcl flow/settings.tcl $(FLOW_BUILD)/1_floorplan.odb
-FLOW_INPUTS_scanswap := flow/scan_swap.tcl flow/settings.tcl $(FLOW_BUILD)/2_pdn.odb
-FLOW_INPUTS_gplace := flow/global_place.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/3_scanswap.odb
-FLOW_INPUTS_stitch := flow/scan_stitch.tcl flow/settings.tcl $(FLOW_BUILD)/4_gplace.odb
-FLOW_INPUTS_place := flow/place.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/5_stitch.odb
-FLOW_INPUTS_picture := flow/picture.tcl flow/settings.tcl $(PLACE_DEF)
-FLOW_INPUTS_cts := flow/cts.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/6_place.odb
-FLOW_INPUTS_groute := flow/global_route.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb
-FLOW_INPUTS_droute := flow/detail_route.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/8_groute.odb
-FLOW_INPUTS_vtswap := flow/vt_swap.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/9_route.odb
-FLOW_INPUTS_finish := flow/finish.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/10_vtswap.odb
+FLOW_INPUTS_floorplan := flow/floorplan.tcl flow/pins.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_NETLIST)
+FLOW_INPUTS_pdn := flow/pdn.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_BUILD)/1_floorplan.odb
+FLOW_INPUTS_scanswap := flow/scan_swap.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_BUILD)/2_pdn.odb
+FLOW_INPUTS_gplace := flow/global_place.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/3_scanswap.odb
+FLOW_INPUTS_stitch := flow/scan_stitch.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_BUILD)/4_gplace.odb
+FLOW_INPUTS_place := flow/place.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/5_stitch.odb
+FLOW_INPUTS_picture := flow/picture.tcl flow/settings.tcl tools/layout_hooks.tcl $(PLACE_DEF)
+FLOW_INPUTS_cts := flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/6_place.odb
+FLOW_INPUTS_groute := flow/global_route.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb
+FLOW_INPUTS_droute := flow/detail_route.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/8_groute.odb
+FLOW_INPUTS_vtswap := flow/vt_swap.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/9_route.odb
+FLOW_INPUTS_finish := flow/finish.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/10_vtswap.odb
 FLOW_INPUTS_gds := flow/gds.py $(FINAL_DEF)
-FLOW_INPUTS_final-picture := flow/picture.tcl flow/settings.tcl $(FINAL_DEF)
+FLOW_INPUTS_final-picture := flow/picture.tcl flow/settings.tcl tools/layout_hooks.tcl $(FINAL_DEF)
 
 # Rewrite a stage's stamp only when the checksums of its inputs change, so that make redoes
 # the stage only then, whatever the files' times

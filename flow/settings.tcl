@@ -1,5 +1,8 @@
 # Layout settings
 
+# Commands of the layout tool
+source [file dirname [info script]]/../tools/layout_hooks.tcl
+
 # Design and folders
 set design seginus_dma
 set platform_dir $::env(PLATFORM_DIR)
@@ -200,7 +203,7 @@ proc report_tree {file_name} {
     set out [open $file_name w]
     foreach clock {clk hclk} {
         foreach corner [list $setup_corner $hold_corner] {
-            puts $out [format "%s_%s_latency_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+            puts $out [format "%s_%s_latency_ps %.1f" $clock $corner [clock_mean_arrival $clock $corner]]
         }
     }
     close $out
