@@ -2,23 +2,32 @@ Integration notes
 =================
 
 Seginus-dma is placed once per host-facing x16 port of the switch, eight
-times in all. Each copy is the same hardened block, ``seginus_dma``, built
-with ``WINDOWS`` = 3. This page gives what you need to place and connect a
-copy. The ports, formats and registers are in *Seginus-dma interface*, and the
+times in all. Each copy is the same hardened block built with ``WINDOWS`` = 3.
+It is handed over in two databases of one design: ``seginus_dma``, signed off
+on the frozen kit, and ``seginus_dma_eco``, the same design after the late kit
+update, signed off on the updated kit. Use the ECO level's views with the
+updated kit. This page gives what you need to place and connect a copy. The
+ports, formats and registers are in *Seginus-dma interface*, and the
 floorplan and budgets are derived in *Seginus-dma specification*.
 
 Block view
 ----------
 
-The block is a rectangle of 197.424 x 255.420 um (run ``route-g1``). Its pins are
-placed by interface. ``make views`` writes the hand-off views into
-``build/seginus_dma/views``: the GDS, the abstract (LEF), the netlist, the
-parasitics (SPEF) and a timing model (Liberty) for SS and for FF, the
-constraints of both modes, and the pin order by edge
-(``seginus_dma.pins.txt``), which is the pin order handed over. Each corner's
-views are written in a session of their own, and the timing models from
-constraints without port drivers. The models leave out the crossings'
-``-to`` exceptions, so they are slightly tighter than the block.
+The block is a rectangle of 197.424 x 255.420 um in both databases (run
+``route-h6``). ``make views`` writes the hand-off views of each level into
+``build/seginus_dma/views`` and ``build/seginus_dma_eco/views``: the GDS, the
+abstract (LEF), the netlist, the parasitics (SPEF) and a timing model
+(Liberty) for SS and for FF, the constraints of both modes, and the pin order
+by edge (``seginus_dma.pins.txt``), which is the pin order handed over. The
+ECO level's parasitics and timing models are extracted with the updated
+rules. Each corner's views are written in a session of their own, and the
+timing models from constraints without port drivers. The models leave out
+the crossings' ``-to`` exceptions, so they are slightly tighter than the
+block.
+
+The ECO keeps every pin, its shape and its order, so both levels have the
+same pin order. No pin moved in the closure of the frozen design either: the
+outline, the macros and the pins are those fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -40,30 +49,66 @@ constraints without port drivers. The models leave out the crossings'
 Signals use M1 to M7 inside the block. The block's power grid has straps on
 M8 and M9, so you reach its supplies on M9 and route over it only above M9.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` enters at the middle of the south edge. Its port budgets count from
-the mean clock arrival at the port registers, so the latency that the block
-reports is the one to balance against at the top. ``clk`` and ``hclk`` are
-asynchronous and every crossing between them is inside the block. Each reset
-is synchronized inside the block. Hold each reset for its minimum length
-(*Seginus-dma interface*, section Resets) with both clocks running.
+``clk`` and ``hclk`` enter at the south edge. The port budgets count from
+the mean clock arrival at the block's registers, so the insertion delay below
+is the latency that the top must balance against. The figures are from the
+own port-register check at SS with each level's sign-off parasitics.
 
-The crossbar must return the ``generation`` field of each egress header in
-the acknowledgments of that line. Before a reset of both domains, and before
-a core reset that follows a fabric reset while ``CORE_READY`` still reads 0,
-it must drain or discard the acknowledgments of the lines sent earlier
-(*Seginus-dma interface*, section Reset generation).
+.. list-table::
+   :header-rows: 1
 
-Timing budgets
---------------
+   * - Clock
+     - Level
+     - Port registers, min to max
+     - Mean of all registers
+     - Skew at port registers
+   * - ``clk``
+     - ``seginus_dma``
+     - 292.9 to 333.1 ps
+     - 314.1 ps
+     - 21.1 ps
+   * - ``hclk``
+     - ``seginus_dma``
+     - 158.0 to 165.2 ps
+     - 162.8 ps
+     - 4.8 ps
+   * - ``clk``
+     - ``seginus_dma_eco``
+     - 298.6 to 341.4 ps
+     - 320.8 ps
+     - 22.3 ps
+   * - ``hclk``
+     - ``seginus_dma_eco``
+     - 161.2 to 168.2 ps
+     - 165.8 ps
+     - 4.6 ps
 
-The block meets the port budgets of the specification against its own clock
-arrival: input delays of 355 ps on the west edge and 445 ps on the east edge,
-output delays of 400 ps on the east edge, and 1.1 ns in and out on the AHB
-pins. Every port is registered inside the block, so no path runs from an
+``clk`` and ``hclk`` are asynchronous, and every crossing between them is
+inside the block. The block meets its port budgets against its own clock
+arrival: input delays of 355 ps on the west edge and 445 ps on the east
+edge, output delays of 400 ps on the east edge, and 1.1 ns in and out on the
+AHB pins. Every port is registered inside the block, so no path runs from an
 input to an output.
+
+Resets
+------
+
+Each reset is synchronized inside the block. Hold each reset low for its
+minimum length with both clocks running: ``rst_n`` for 16 ``clk`` cycles and
+4 ``hclk`` cycles, whichever is longer, and ``hresetn`` for 8 ``hclk`` cycles
+and 16 ``clk`` cycles, whichever is longer (*Seginus-dma interface*, section
+Resets).
+
+The acknowledgment path relies on the reset generation. The crossbar must
+return the ``generation`` field of each egress header (bits 124:121) in the
+acknowledgments of that line (bits 43:40). Before a reset of both domains,
+and before a core reset that follows a fabric reset while ``CORE_READY``
+still reads 0, it must drain or discard the acknowledgments of the lines
+sent earlier, because the generation then restarts (*Seginus-dma interface*,
+section Reset generation).
 
 Test
 ----
@@ -74,14 +119,70 @@ Fifteen chains are on ``clk`` and one is on ``hclk``. Every flop of the
 block is an ``SDFH`` with only a ``QN`` output, so a chain inverts the data
 once per flop. The chain report of the layout flow
 (``build/seginus_dma/reports/scan_chains.rpt``) gives each chain's clock,
-length and parity.
+length and parity. The ECO changes no chain.
 
 Power
 -----
 
-The SRAMs take 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``
-at full rate, 64 mW in all. The block's static drop was analyzed with 20
-bumps per rail on its M9 straps, on a 50 um pitch with the VSS bumps half a
-pitch from the VDD bumps. Place the top's bumps on the same sites
-(``power`` sources in the sign-off configuration), or give the block's drop
-its share of the 3% limit again for other sites.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells, full load
+     - Standard cells, idle
+     - With the SRAMs, full load (estimate)
+   * - ``seginus_dma``
+     - 28.46 mW (sign-off), 28.199 mW (own check)
+     - 1.940 mW (own check)
+     - 92.5 mW
+   * - ``seginus_dma_eco``
+     - 29.76 mW (sign-off), 29.488 mW (own check)
+     - 2.228 mW (own check)
+     - 93.8 mW
+
+Full load is the bench's sustained workload (577 to 6406 ns) and idle its run
+with links up, clocks running and no writes, both at SS (0.63 V, 100 C) with
+the level's sign-off parasitics. The SRAMs are counted at the specification's
+3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128`` at full rate,
+64 mW in all. They rest on a typical-only SRAM model and are estimates.
+Sign-off's own total (158.94 mW for ``seginus_dma``) adds those 64 mW to the
+66.48 mW that the kit's SRAM view already gives, so it counts the SRAMs twice,
+and its IR drop is pessimistic by the same current.
+
+The block's static drop was analyzed with 20 bumps per rail on its M9
+straps, on a 50 um pitch with the VSS bumps half a pitch from the VDD bumps:
+VDD 1.54% and VSS 1.70% on the frozen level, VDD 1.55% and VSS 1.71% on the ECO level.
+Place the top's bumps on the same sites (``power`` sources in the sign-off
+configuration), or give the block's drop its share of the 3% limit again for
+other sites.
+
+What the ECO changed
+--------------------
+
+The kit update bans SLVT cells of four or more inputs, the two smallest SLVT
+inverters and buffers and the smallest clock gate of every Vt, and raises
+wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO swapped the
+863 banned instances for the same cells in LVT, repaired setup and hold under
+the updated RC, and routed the changed nets again: 1,556 cells added (1,546
+setup buffers, 3 hold cells, 7 slew buffers), 5,839 resized (863 banned,
+4,954 for setup, 22 for slew) and 31 moved by legalization. The outline,
+pins, macros, power grid, logic and clock tree are the frozen database's.
+``make eco`` writes the whole list to
+``build/seginus_dma_eco/reports/changed_instances.rpt``.
+
+Not signed off
+--------------
+
+Both levels give SIGNOFF PASS in a whole sign-off run, ``seginus_dma`` in
+``whole-4`` and ``seginus_dma_eco`` in ``whole-eco-1``. These are not signed
+off:
+
+- The SRAM power and the totals that include it: the kit's SRAM view is
+  typical-only, and the specification's per-macro figures are estimates.
+- The timing models and abstracts as views: sign-off judges the block's
+  layout, not its Liberty against the layout, nor whether the top's budgets
+  match the block's. The models are written one corner a session from
+  constraints without port drivers, as the Block view section says.
+- The bench leaves one of 30 mutants alive on each level; it is listed as a
+  weakness in *Design review*, finding R22: a window clock gate's test
+  enable held at 1 changes no register that the bench can see.

@@ -840,6 +840,55 @@ swaps each banned cell for its nearest allowed equivalent, then repairs setup
 and hold under the new RC by resizing, buffering and restructuring, with
 incremental placement and routing.
 
+Banned cells
+~~~~~~~~~~~~
+
+``eco/kit_update.py`` finds the banned masters in the slow-corner Liberty of
+the installed kit on every build, and ``make banned-count`` counts them in a
+database. Every pin that the Liberty declares an input counts, clock, enable
+and scan pins included. "Smallest" is decided by area, and at equal area the
+weaker drive is the smaller. The HB delay cells are not counted as buffers,
+because the kit sizes them for delay and not for drive.
+
+================================ ======= =========================================
+Rule                             Masters Which
+================================ ======= =========================================
+SLVT with four or more inputs    96      every AND4 to AND5, AO, OA, AOI and OAI cell
+                                         of four or more inputs, NAND4, NOR4, OR4,
+                                         OR5 and the like, and the scan flops
+                                         ``SDFHx1`` to ``SDFHx4`` and ``SDFLx1`` to
+                                         ``SDFLx4`` and ``DFFASRHQNx1``, whose clock,
+                                         scan enable and scan input bring them to four
+Two smallest SLVT inverters      2       ``INVxp33`` and ``INVxp67`` (0.04374 um²,
+                                         like ``INVx1``, which drives more)
+Two smallest SLVT buffers        2       ``BUFx2`` (0.0729 um²) and ``BUFx3``
+                                         (0.08748 um²)
+Smallest clock gate of every Vt  3       ``ICGx1`` in SLVT, LVT and RVT
+================================ ======= =========================================
+
+Each banned master is replaced by the same cell one Vt up (SLVT to LVT), which
+keeps the footprint, and ``ICGx1`` by ``ICGx2`` of its Vt. The frozen flow
+never uses ``ICGx1``, so the swaps are all SLVT to LVT. ``route-h6`` holds 863
+banned instances of 35 masters, most of them ``AO221x1`` (221), ``AO332x1``
+(111), ``BUFx3`` (92), ``AO32x1`` (78) and ``SDFHx1`` (61).
+
+Updated RC
+~~~~~~~~~~
+
+The updated extraction rules are the kit's with both capacitance columns of
+every table scaled, the coupling and the fringe of the OVER, UNDER,
+DIAGUNDER and OVER-UNDER tables of each metal: 3,050 values in 210 tables. A
+table that couples two layers, such as M4 under M5, holds the capacitance of
+the wire on its first layer, so that layer's factor applies. Spacings and the
+resistance tables stay as they are. The layer RC of the flow's own estimates
+gets the same factors on M2 to M7. M1's capacitance is a placeholder for a
+negative fit and stays, and the signal and clock wire RC are scaled by the
+mean factor of the layers that each is routed on (1.08 for M2 to M7 and 1.07
+for M4 to M7). ``make check-rc`` extracts five routed nets that lie at least
+95% on M2 to M4 and five on M5 to M7 with both rules, and requires each
+wire capacitance to rise by its layers' factor within 0.005 (measured 1.098
+to 1.099 and 1.061); it fails on the stock rules.
+
 Measured margin
 ~~~~~~~~~~~~~~~
 

@@ -8,84 +8,93 @@ the primary egress and keeps a copy in a SEC-DED protected replay buffer
 flushes it. When a window's link drops, the engine sends every open write of
 that window again, in sequence order, on the alternate egress through the
 window's translated address range. Registers sit behind a 32-bit AHB-Lite
-target. The block is one flat level, `seginus_dma`, in ASAP7 at 1.125 GHz,
-built with `WINDOWS` = 3 destination windows.
+target. The block is one flat level in ASAP7 at 1.125 GHz, built with
+`WINDOWS` = 3 destination windows, in two databases: `seginus_dma` on the
+frozen kit, and `seginus_dma_eco`, the same design taken through a late kit
+update by ECO.
 
-![Routed layout](doc/images/layout.png)
+![Floorplan of the routed frozen design](doc/images/layout.png)
 
-*Routed layout of run `route-g1`, drawn by `make final-picture` and scaled to
-400 pixels. Bank 0 of the replay buffer fills the north part, bank 1 the south
-part, and the datapath runs west to east through the middle band.*
+*Routed frozen design of run `route-h6`, drawn by `make layout-picture`:
+the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
+with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
+(desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: frozen design signed off, kit-update ECO open.** The whole
-sign-off run `whole-3` on the routed design of `route-g1` gives SIGNOFF PASS
-(it records `runs/signoff.csv`), and every own check passes. The run before
-it, `whole-2` (record in `runs/second_signoff.rst`), passed every check but
-the record. The job is not done until the ECO database signs off on the
-updated kit too, and the frozen design keeps 17.4 ps of the 20 ps setup
-margin planned for that ECO. Figures below come from commit `be1d196` (runs
-`route-g1`, `whole-2`, `whole-3`, the own checks on `route-g1` and the bench
-runs of that commit) unless the row names another run.
+**Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
+`seginus_dma` in `whole-4` (commit 7111719) and `seginus_dma_eco` in
+`whole-eco-1` (commit cf3b146). Release 1.0 is in progress: the release runs
+(`signoff run --release`) and one `make signoff` from a clean checkout have
+not been run yet.
 
-**RTL freeze** was declared at commit `3049bcd`. Three RTL changes followed,
-each with its reason: the reset generation (review item R16, a failing case
-of the second review), root clock gates for the free maps and the counters
-(the idle power breakdown of `route-w3`) and the egress ready paths (setup
-miss of 7.2 ps at SS in the first flow run of the generation RTL). The
-floorplan sized the core from the cell area until then, so these changes
-moved the outline given at freeze (die 197.316 x 255.150 um) by a few rows and
-sites. The outline of the signed-off design is now fixed in the layout
-settings and no longer follows the netlist: die 197.424 x 255.420 um
-(50,426 um²), core 193.104 x 251.100 um (48,488 um²), 61.98% starting
-utilization.
+Figures come from the runs named in each row: those of the frozen level from
+commit 7111719, those of the ECO level from commit cf3b146, which builds the
+same databases as this one:
+`route-h6` and `whole-4` for the frozen level, `eco-h6` and `whole-eco-1`
+for the ECO level, and the own checks on each with the parasitics of its whole
+run. The run records are in `runs/`: *Closure of the frozen design*,
+*Kit-update ECO*, *Power figures* and the run table *Runs*.
 
 ## Targets against results
 
-| Target | Specification | Result | Run |
+| Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) |
 |---|---|---|---|
-| Setup, SS with 5% OCV, both modes | WNS >= 0 | +17.4 ps | `whole-2` |
-| Hold, FF, both modes | WNS >= 0 | +8.4 ps | `whole-2` |
-| Setup margin kept for the kit update | 20 ps at SS | +17.4 ps (pending) | `whole-2` |
-| Skew at port registers | 5% of the period or 30 ps | sign-off clocks check passes; own check 17.5 ps (`clk`), 4.2 ps (`hclk`) | `whole-2`, `route-g1` |
-| Insertion delay at port registers, SS | reported | `clk` 295 to 327 ps (mean of all registers 310 ps), `hclk` 145 to 152 ps | own check, `route-g1` |
-| SLVT share | at most 32% of cells | 5.7% (own check) | `route-g1` |
-| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 2.21%, fed at 20 bumps per rail on a 50 um pitch | `whole-2` |
-| Idle standard-cell power | at most 15% of full load | 7.68% (idle 2.418 mW, full 31.476 mW, sign-off parasitics at SS) | own check on `route-g1` |
-| Failover latency | at most 14 cycles | 11 cycles | bench `failover` |
-| Sustained ingress | 1000 lines per 1000 cycles | 1000 | bench `workload` |
-| Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle per slot | bench `ack_race` |
-| Size | about 80,000 placed cells (ceiling 160,000) | 96,747 routed, about 16,000 of them hold and port buffers | `route-g1` |
-| Outline | 1.3 : 1 at 62% | core 193.1 x 251.1 um (1.300 : 1), 61.98% at the floorplan | `route-g1` |
-| Router violations | none | 0 | `route-g1` |
-| Coverage | 90% of lines and branches | passes (sign-off coverage check) | `whole-2` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `whole-2` |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +19.4 ps (`whole-4`) | +9.4 ps (`whole-eco-1`) |
+| Hold at FF, both modes | WNS >= 0 | +9.0 ps (`whole-4`) | +9.4 ps (`whole-eco-1`) |
+| Banned cells of the kit update | none in the ECO | 863 (not banned on this kit) | 0 (`make eco-checks`) |
+| Skew at port registers | 5% of the period | `clk` 21.1 ps, `hclk` 4.8 ps (own check) | `clk` 22.3 ps, `hclk` 4.6 ps (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 292.9 to 333.1 ps, `hclk` 158.0 to 165.2 ps | `clk` 298.6 to 341.4 ps, `hclk` 161.2 to 168.2 ps |
+| SLVT share | at most 32% of cells | 3.4% | 5.9% |
+| Static IR drop per rail | at most 3% | VDD 1.54%, VSS 1.70% (`whole-4`) | VDD 1.55%, VSS 1.71% (`whole-eco-1`) |
+| Idle standard-cell power | at most 15% of full load | 6.88% (1.940 of 28.199 mW) | 7.56% (2.228 of 29.488 mW) |
+| Power, full load, sign-off | reported | 158.94 mW: 28.46 mW of standard cells, 130.48 mW of SRAMs (estimate) | 160.42 mW: 29.76 mW of standard cells, 130.66 mW of SRAMs (estimate) |
+| Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function |
+| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same |
+| Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same |
+| Size | about 80,000 placed cells (ceiling 160,000) | 89,087 placed (corrected plan: about 89,000) | 90,643 placed: 1,556 added by the ECO |
+| Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) |
+| Router violations | none | 0 | 0 |
+| Coverage | 90% of lines and branches | 100%, 100% | the same bench |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-4`) | 29 of 30, 20 of 20 (`whole-eco-1`) |
+
+The SRAM power is the kit's typical-only view plus the specification's 3 and
+5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
+(*Power figures*). The own check's full-load figure is 0.9% under
+sign-off's standard cells on the same window.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the review table with the six cases of the second
-review (`doc/design_review.rst`, R14 to R19), the integration notes, the
-protocol models (`make model`), the RTL and its testbench (twelve run
-entries, 19 tests, all pass), constraints for `func` and `shift`, the layout
-flow from synthesis to the GDS with scan stitched into 16 chains, the hand-off
-views (`make views`), and the own checks (scan shift, four-state reset, SLVT
-share, idle power, port-register skew and insertion delay), which all pass on
-`route-g1`. The routed netlist is proved equal to the RTL.
+Closed:
 
-Open (the first two stand in `signoff/pending`):
+- The frozen design `seginus_dma`: SIGNOFF PASS with `--record` (`whole-4`),
+  own checks passing on it (scan shift 16 of 16 chains, four-state reset,
+  SLVT share, idle power, port-register skew). Hold and port buffers were cut
+  from 15,554 to 10,721 cells, the egress ready ports keep the margin that
+  the kit update takes (*Closure of the frozen design*).
+- The kit-update ECO `seginus_dma_eco`: the updated kit derived by script,
+  the ECO stage in `make eco`, SIGNOFF PASS with `--record` (`whole-eco-1`),
+  its own checks passing (no banned instance; macros and supply wiring as
+  frozen; the frozen level's own checks on its database).
+- CI: both levels' layouts, the ECO's equivalence proof and early sign-off.
 
-- the setup margin of 20 ps that the frozen design should keep for the kit
-  update: 17.4 ps at sign-off, set by `ae_ready` and `pe_ready`, each of
-  which enables 640 output flops with 445 ps of the period spent outside;
-- hold after placement with ideal clocks (repaired after the clock tree);
-- the kit-update ECO.
+Open:
 
-Weaknesses found and not yet answered: four mutants survive (a free-map
-compare stuck at 1 that leaks lines but cannot exhaust a bank with three
-windows, idle reads of bank 1, a clock gate's test enable stuck at 1, and one
-bit of the status copy of `ECC_CORRECTED`), and one control mutant (the reset
-value of the flag that marks a core reset for the generation) survives. The
-placed cell count is about 20% over the planned 80,000, mostly hold buffers.
+- Release 1.0: the release runs of both levels and one `make signoff` from
+  a clean checkout.
+- `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
+  placement reads -9.4 ps with ideal clocks (run `route-h6`); hold is
+  repaired after the clock tree, and sign-off passes hold on both levels.
+
+Weaknesses, listed and not hidden:
+
+- One mutant of 30 survives on both levels: a window clock gate's test
+  enable held at 1 changes no register that the bench can see (*Design
+  review*, R22).
+- SRAM power is an estimate on a typical-only model, and sign-off's total
+  counts the SRAMs twice (*Power figures*).
+- The hold repair pads scan and flop ends that already meet the margin: in
+  the ECO, repair of missed ends only took 3 buffers where a plain repair
+  took 2,687. A frozen hold repair of that kind could cut hold cells further,
+  and needs both levels signed off again.
 
 ## Building and testing
 
@@ -98,8 +107,10 @@ make ci
 It runs the sign-off function checks on the RTL (design, bench, coverage and
 mutants), synthesis and the layout flow through detailed routing, the early
 sign-off run on the placed design, the equivalence proof of the routed
-netlist, the floorplan and scan check, and the check of slack, overflow and
-router and antenna violations against `signoff/pending`. `.ci/run` calls it.
+netlist, the floorplan and scan check, the check of slack, overflow and router
+and antenna violations against `signoff/pending`, and then the ECO on the
+routed database, the equivalence proof of its netlist, the early sign-off run
+of the ECO level and the ECO's own checks. `.ci/run` calls it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the tools listed in `tools/README.rst` (synthesis, place and route,
@@ -111,27 +122,30 @@ only when the content of its inputs changes.
 |---|---|
 | `make synth`, `make count` | synthesis and cell counts by unit |
 | `make place` | floorplan, pins, power grid, scan swap, placement and stitching |
-| `make finish`, `make gds` | clock trees, routing, final views and the GDS |
-| `make picture`, `make final-picture` | layout pictures |
-| `make scan-shift`, `make xprop`, `make slvt`, `make idle-power` | own checks of scan chains, unknowns after reset, SLVT share and idle power |
+| `make finish`, `make gds` | clock trees, routing, threshold swap, final views and the GDS |
+| `make kit-update`, `make check-rc`, `make banned-count`, `make eco-measure` | the updated kit, its RC check, banned instances of a database, and the frozen design timed under the update |
+| `make eco`, `make eco-checks` | the ECO with its GDS and changed-instance report; no banned instance, macros and supply wiring as frozen |
+| `make hold-breakdown` | hold and port buffers by endpoint class |
+| `make layout-picture`, `make picture` | the floorplan picture above; placement picture |
+| `make scan-shift`, `make xprop`, `make slvt`, `make idle-power`, `make port-skew`, `make own-checks` | own checks of scan chains, unknowns after reset, SLVT share, idle power and port-register skew, all of them; `make eco-own-checks` runs them on the ECO database |
 | `make sim-verilator`, `make sim` | the twelve bench run entries in Verilator and in the four-state simulator |
-| `make port-skew`, `make own-checks` | port-register skew and insertion delay; every own check |
-| `make views` | hand-off views: GDS, LEF, netlist, SPEF and Liberty for SS and FF, SDC by mode, pin order |
+| `make views` | hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty for SS and FF, SDC by mode, pin order |
 | `make function` | sign-off checks that need only the sources |
 | `make model` | protocol models (outside CI) |
-| `make signoff` | layout to the GDS and views, whole sign-off run, then the own checks |
+| `make signoff` | both levels to the GDS and views, a whole sign-off run of each, then the own checks of each |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; top `rtl/seginus_dma.v` |
-| `tb/` | self-checking testbench and reference model; `tb/runs.txt` lists the runs |
+| `tb/` | self-checking testbench, reference model and the bench's SRAM models |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | layout scripts, one per stage, and their settings |
+| `flow/` | layout scripts of the frozen level, one per stage, and their settings |
+| `eco/` | the kit update, its measurement, the ECO stage and its checks |
 | `tools/` | tool commands, synthesis script, equivalence job and tool versions |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration of both levels, locked limits and the pending list |
 | `model/` | protocol models |
 | `scripts/`, `tests/cases/` | own checks and the bad inputs that show them failing |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
