@@ -3,8 +3,8 @@ Kit-update ECO
 
 Runs ``kit-update``, ``measure-h6``, ``eco-h6`` and the whole sign-off run
 ``whole-eco-1``. The ECO starts from the signed-off frozen database of
-``route-h6`` (``whole-4``), and ``make eco`` builds it from there in about
-three minutes at eight threads.
+``route-h6`` (``whole-4``), and ``make eco`` builds it from there, GDS and
+changed-instance report included, in about four minutes at four threads.
 
 The updated kit
 ---------------

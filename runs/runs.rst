@@ -274,14 +274,35 @@ the core.
      - 0 (routing check), drc passes
      - 89,087
      - 31,547 um², 66%
+   * - ``eco-h6``
+     - 6de64fc, on ``route-h6`` under the updated kit
+     - ECO: swaps, repair, routing of changed nets, fill, GDS
+     - +9.2
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 90,643
+     - 31,714 um²
+   * - ``whole-eco-1``
+     - cf3b146
+     - Whole sign-off run of ``seginus_dma_eco`` with ``--record`` on ``eco-h6``: SIGNOFF PASS
+     - +9.4
+     - 0
+     - +9.4
+     - n/a
+     - 0 (routing check), drc passes
+     - 90,643
+     - 31,714 um²
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``).
 
-``runs/signoff.csv`` holds the main figures of ``whole-4``. It is written by
+``runs/signoff.csv`` holds the main figures of ``whole-4`` and, under the
+level ``seginus_dma_eco``, of ``whole-eco-1``. It is written by
 ``signoff run signoff/seginus_dma.toml --record`` and is not edited by hand;
 the sign-off's record check holds later runs within 2% of it.
