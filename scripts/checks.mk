@@ -110,7 +110,8 @@ idle-power-cases:
 
 # Clock insertion delay and port register skew at the slow corner
 SKEW_LAYOUT ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.odb) $(CHECKS_LAYOUT)/6_place.odb)
-SKEW_SPEF ?=
+# Take the slow corner's parasitics of the last whole sign-off run on a routed layout, as idle-power does
+SKEW_SPEF ?= $(if $(wildcard $(CHECKS_LAYOUT)/final.odb),$(wildcard build/signoff/whole/parasitics/SS.spef))
 SKEW_WORK ?= $(CHECKS_WORK)/port_skew
 SKEW_LIMITS := --limits signoff/$(FLOW_DESIGN).limits.toml
 
