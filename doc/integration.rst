@@ -131,20 +131,26 @@ Power
      - Standard cells, full load
      - Standard cells, idle
      - With the SRAMs, full load (estimate)
+     - With the SRAMs, idle (estimate)
    * - ``seginus_dma``
      - 28.46 mW (sign-off), 28.199 mW (own check)
      - 1.940 mW (own check)
      - 92.5 mW
+     - 4.52 mW
    * - ``seginus_dma_eco``
      - 29.76 mW (sign-off), 29.488 mW (own check)
      - 2.228 mW (own check)
      - 93.8 mW
+     - 4.81 mW
 
 Full load is the bench's sustained workload (577 to 6406 ns) and idle its run
 with links up, clocks running and no writes, both at SS (0.63 V, 100 C) with
 the level's sign-off parasitics. The SRAMs are counted at the specification's
 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128`` at full rate,
-64 mW in all. They rest on a typical-only SRAM model and are estimates.
+64 mW in all. While idle, the SRAM clocks are gated and the chip enables are
+off, so the SRAMs draw only the leakage of the kit's view, 128.9 µW each and
+2.578 mW in all, which the own check reads in the idle run of both levels
+(``signoff-1``). They rest on a typical-only SRAM model and are estimates.
 Sign-off's own total (158.94 mW for ``seginus_dma``) adds those 64 mW to the
 66.48 mW that the kit's SRAM view already gives, so it counts the SRAMs twice,
 and its IR drop is pessimistic by the same current.

@@ -294,13 +294,43 @@ the core.
      - 0 (routing check), drc passes
      - 90,643
      - 31,714 um²
+   * - ``release-1``
+     - c3370e1
+     - Release sign-off run of ``seginus_dma`` (``--release``) on ``route-h6`` rebuilt: SIGNOFF PASS
+     - +19.4
+     - 0
+     - +9.0
+     - n/a
+     - 0 (routing check), drc passes
+     - 89,087
+     - 31,547 um², 66%
+   * - ``release-eco-1``
+     - a333044
+     - Release sign-off run of ``seginus_dma_eco`` (``--release``) on ``eco-h6`` rebuilt: SIGNOFF PASS
+     - +9.4
+     - 0
+     - +9.4
+     - n/a
+     - 0 (routing check), drc passes
+     - 90,643
+     - 31,714 um²
+   * - ``signoff-1``
+     - a333044, clean clone
+     - ``make signoff``: both levels rebuilt, whole sign-off of each (SIGNOFF PASS, SIGNOFF PASS), own checks of each pass
+     - +19.4, +9.4
+     - 0
+     - +9.0, +9.4
+     - n/a
+     - 0 (routing check), drc passes
+     - 89,087, 90,643
+     - as above
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-4`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-1``. It is written by

@@ -20,19 +20,22 @@ the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
-`seginus_dma` in `whole-4` (commit 7111719) and `seginus_dma_eco` in
-`whole-eco-1` (commit cf3b146). Release 1.0 is in progress: the release runs
-(`signoff run --release`) and one `make signoff` from a clean checkout have
-not been run yet.
+**Status: release 1.0, made from commit a333044.** Both levels give SIGNOFF
+PASS in their release runs (`signoff run --release`: `release-1` for
+`seginus_dma`, `release-eco-1` for `seginus_dma_eco`) and again in one
+`make signoff` from a clean checkout of that commit (`signoff-1`), which
+rebuilt both databases bit for bit and passed the own checks of both levels.
+Nothing of the specification is open; one flow check stands in
+`signoff/pending` (below).
 
 Figures come from the runs named in each row: those of the frozen level from
-commit 7111719, those of the ECO level from commit cf3b146, which builds the
-same databases as this one:
+commit 7111719, those of the ECO level from commit cf3b146, which build the
+same databases as a333044 (the release runs and `signoff-1` gave the same
+figures):
 `route-h6` and `whole-4` for the frozen level, `eco-h6` and `whole-eco-1`
 for the ECO level, and the own checks on each with the parasitics of its whole
 run. The run records are in `runs/`: *Closure of the frozen design*,
-*Kit-update ECO*, *Power figures* and the run table *Runs*.
+*Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
 
 ## Targets against results
 
@@ -61,28 +64,50 @@ The SRAM power is the kit's typical-only view plus the specification's 3 and
 (*Power figures*). The own check's full-load figure is 0.9% under
 sign-off's standard cells on the same window.
 
+## Release 1.0
+
+Made from commit a333044; the release record is *Release 1.0* in `runs/`.
+It delivers, for one block used eight times:
+
+- the RTL (`rtl/`, top `seginus_dma`, `WINDOWS` = 3) and its self-checking
+  bench with the reference model (`tb/`);
+- constraints for the modes `func` and `shift` (`constraints/`);
+- the make-driven layout flow of the frozen level (`flow/`) and the scripted
+  kit update and ECO of `seginus_dma_eco` (`eco/`), which rebuild both
+  databases from committed files;
+- the sign-off configuration of both levels (`signoff/`) with the locked
+  limits, and the run records (`runs/`);
+- the specification, the interface, the integration notes and the design
+  review (`doc/`);
+- the hand-off views of both levels, built by `make views` and not committed:
+  GDS, abstract (LEF), netlist, SPEF and Liberty for SS and FF (each corner
+  written in a session of its own), SDC for both modes and the pin order.
+  The ECO level's views carry the updated RC.
+
 ## What is closed and what is open
 
 Closed:
 
 - The frozen design `seginus_dma`: SIGNOFF PASS with `--record` (`whole-4`),
-  own checks passing on it (scan shift 16 of 16 chains, four-state reset,
-  SLVT share, idle power, port-register skew). Hold and port buffers were cut
-  from 15,554 to 10,721 cells, the egress ready ports keep the margin that
-  the kit update takes (*Closure of the frozen design*).
+  with `--release` (`release-1`) and in `signoff-1`; own checks passing on
+  it (scan shift 16 of 16 chains, four-state reset, SLVT share, idle power,
+  port-register skew). Hold and port buffers were cut from 15,554 to 10,721
+  cells, and the egress ready ports keep the margin that the kit update
+  takes (*Closure of the frozen design*).
 - The kit-update ECO `seginus_dma_eco`: the updated kit derived by script,
   the ECO stage in `make eco`, SIGNOFF PASS with `--record` (`whole-eco-1`),
-  its own checks passing (no banned instance; macros and supply wiring as
-  frozen; the frozen level's own checks on its database).
-- CI: both levels' layouts, the ECO's equivalence proof and early sign-off.
+  with `--release` (`release-eco-1`) and in `signoff-1`; its own checks
+  passing (no banned instance; macros and supply wiring as frozen; the
+  frozen level's own checks on its database).
+- CI: both levels' layouts, the ECO's equivalence proof and early sign-off
+  (about 23 minutes alone on this machine, 30 beside a sign-off run).
 
 Open:
 
-- Release 1.0: the release runs of both levels and one `make signoff` from
-  a clean checkout.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
-  placement reads -9.4 ps with ideal clocks (run `route-h6`); hold is
-  repaired after the clock tree, and sign-off passes hold on both levels.
+  placement reads -9.4 ps with ideal clocks (run `route-h6`). Hold is
+  repaired after the clock tree, and sign-off passes hold on both levels;
+  the row is not a sign-off item.
 
 Weaknesses, listed and not hidden:
 
@@ -92,9 +117,9 @@ Weaknesses, listed and not hidden:
 - SRAM power is an estimate on a typical-only model, and sign-off's total
   counts the SRAMs twice (*Power figures*).
 - The hold repair pads scan and flop ends that already meet the margin: in
-  the ECO, repair of missed ends only took 3 buffers where a plain repair
-  took 2,687. A frozen hold repair of that kind could cut hold cells further,
-  and needs both levels signed off again.
+  the ECO, a repair of the missed ends only took 3 buffers where a plain
+  repair took 2,687. A frozen hold repair of that kind could cut hold cells
+  further, and would need both levels signed off again.
 
 ## Building and testing
 
