@@ -28,14 +28,13 @@ rebuilt both databases bit for bit and passed the own checks of both levels.
 Nothing of the specification is open; one flow check stands in
 `signoff/pending` (below).
 
-Figures come from the runs named in each row: those of the frozen level from
-commit 7111719, those of the ECO level from commit cf3b146, which build the
-same databases as a333044 (the release runs and `signoff-1` gave the same
-figures):
-`route-h6` and `whole-4` for the frozen level, `eco-h6` and `whole-eco-1`
-for the ECO level, and the own checks on each with the parasitics of its whole
-run. The run records are in `runs/`: *Closure of the frozen design*,
-*Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
+Figures come from the runs named in each row: `route-h6` and `whole-4` for
+the frozen level (commit 7111719), `eco-h6` and `whole-eco-1` for the ECO
+level (commit cf3b146), and the own checks on each with the parasitics of its
+whole run. Both commits build the same databases as a333044, and the release
+runs and `signoff-1` gave the same figures. The run records are in `runs/`:
+*Closure of the frozen design*, *Kit-update ECO*, *Power figures*,
+*Release 1.0* and the run table *Runs*.
 
 ## Targets against results
 
