@@ -136,3 +136,41 @@ hold-breakdown:
 		HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF="$(HOLD_SPEF)" $(PNR) scripts/hold_breakdown.tcl \
 		> $(FLOW_BUILD)/logs/hold_breakdown.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/hold_breakdown.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/hold_breakdown.rpt
+
+# Hold measurement: the clock tree, global and detailed route stages again from the flow's placed database,
+# with every repair traced (the hold cells each adds, with the slack its ends had before), the hold slack of
+# every end after each stage, and the tables. MEASURE_SPEF adds sign-off's fast-corner parasitics of the
+# same layout to the correlation. The traced stages must rebuild the flow's databases bit for bit.
+MEASURE_BUILD ?= build/measure
+MEASURE_SPEF ?= $(wildcard build/signoff/whole/parasitics/FF.spef)
+MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(MEASURE_BUILD) NETLIST=$(FLOW_NETLIST)
+MEASURE_STAGES := cts:cts global_route:groute detail_route:droute
+.PHONY: hold-measure
+hold-measure: $(FLOW_BUILD)/6_place.odb $(FLOW_BUILD)/final.odb
+	@rm -rf $(MEASURE_BUILD) && mkdir -p $(MEASURE_BUILD)/logs $(MEASURE_BUILD)/ends
+	@cp $(FLOW_BUILD)/6_place.odb $(MEASURE_BUILD)/
+	@for stage in $(MEASURE_STAGES); do script=$${stage%%:*}; name=$${stage##*:}; \
+		echo "hold-measure: $$name traced, log in $(MEASURE_BUILD)/logs/$$name.log"; \
+		$(MEASURE_ENV) SDC_FILE=$(FLOW_SDC) TRACE_STAGE=flow/$$script.tcl TRACE_OUT=$(MEASURE_BUILD)/trace_$$name.tsv \
+			TRACE_ENDS=$(MEASURE_BUILD)/ends/$$name $(PNR) scripts/hold_trace.tcl > $(MEASURE_BUILD)/logs/$$name.log 2>&1 \
+			|| { tail -n 20 $(MEASURE_BUILD)/logs/$$name.log; exit 1; }; \
+	done
+	@for pair in 7_cts 8_groute 9_route; do cmp -s $(MEASURE_BUILD)/$$pair.odb $(FLOW_BUILD)/$$pair.odb \
+		|| { echo "hold-measure: the traced $$pair.odb differs from the flow's"; exit 1; }; done
+	@for view in extract:extract $(if $(MEASURE_SPEF),signoff:$(MEASURE_SPEF)); do name=$${view%%:*}; \
+		$(MEASURE_ENV) SDC_FILE=constraints/$(FLOW_DESIGN).shift.sdc ENDS_THREADS=$(THREADS) \
+			ENDS_LAYOUT=$(FLOW_BUILD)/final.odb ENDS_PARASITICS=$${view#*:} ENDS_OUT=$(MEASURE_BUILD)/ends/final_$$name.tsv \
+			$(PNR) scripts/hold_ends.tcl > $(MEASURE_BUILD)/logs/ends_$$name.log 2>&1 \
+			|| { tail -n 20 $(MEASURE_BUILD)/logs/ends_$$name.log; exit 1; }; \
+		grep '^hold_ends:' $(MEASURE_BUILD)/logs/ends_$$name.log; \
+	done
+	@set -o pipefail; python3 scripts/hold_trace_table.py cells --final $(FLOW_BUILD)/final.def \
+		$(foreach stage,$(MEASURE_STAGES),--trace $(lastword $(subst :, ,$(stage)))=$(MEASURE_BUILD)/trace_$(lastword $(subst :, ,$(stage))).tsv) \
+		| tee $(MEASURE_BUILD)/cells.txt
+	@set -o pipefail; for first in groute_end droute_end final_extract; do \
+		for second in final_extract $(if $(MEASURE_SPEF),final_signoff); do [ $$first = $$second ] && continue; \
+			echo "== $$first -> $$second"; \
+			python3 scripts/hold_trace_table.py compare $(MEASURE_BUILD)/ends/$$first.tsv $(MEASURE_BUILD)/ends/$$second.tsv \
+				|| exit 1; \
+		done; \
+	done | tee $(MEASURE_BUILD)/compare.txt
