@@ -7,6 +7,7 @@ cells:  the hold cells that each traced repair added (scripts/hold_trace.tcl), b
 compare: hold slack end by end between two timing views of the same ends (scripts/hold_end_table.tcl):
         by class, the count, the mean and the worst of (second - first), and the same for the ends that the
         second view puts under a bound.
+bins:   the same difference by class and by the first view's slack.
 """
 
 import argparse
@@ -178,6 +179,26 @@ def compare_table(first_path, second_path, bound, classes):
     return "\n".join(lines)
 
 
+def bins_table(first_path, second_path, edges):
+    """Difference (second - first) by class and by the first view's slack."""
+    first = read_ends(first_path)
+    second = read_ends(second_path)
+    groups = collections.defaultdict(list)
+    for end in set(first) & set(second):
+        groups[CLASS_GROUP[first[end][0]]].append((first[end][1], second[end][1] - first[end][1]))
+    bounds = [-math.inf] + edges + [math.inf]
+    lines = ["class              first_slack_ps     ends   mean_ps  p1_ps  worst_ps"]
+    for group in GROUPS:
+        for low, high in zip(bounds, bounds[1:]):
+            diffs = sorted(d for s, d in groups.get(group, []) if low <= s < high)
+            if not diffs:
+                continue
+            span = f"{low:g} to {high:g}".replace("-inf to ", "under ").replace(" to inf", " and over")
+            lines.append(f"{group:<17} {span:>16} {len(diffs):>8} {sum(diffs) / len(diffs):>9.2f} "
+                         f"{diffs[int(0.01 * len(diffs))]:>6.2f} {diffs[0]:>9.2f}")
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -189,6 +210,10 @@ def main():
     compare.add_argument("second")
     compare.add_argument("--bound", type=float, default=30.0)
     compare.add_argument("--classes", default="", help="comma list of end classes to take")
+    bins = sub.add_parser("bins")
+    bins.add_argument("first")
+    bins.add_argument("second")
+    bins.add_argument("--edges", default="10,15,20,30,60", help="slack bounds of the first view, in ps")
     args = parser.parse_args()
 
     if args.command == "cells":
@@ -199,6 +224,8 @@ def main():
                 fail(f"--trace {item}: give STAGE=FILE")
             traces.append((stage, read_trace(path)))
         print(cells_table(traces, final_cells(args.final) if args.final else None))
+    elif args.command == "bins":
+        print(bins_table(args.first, args.second, [float(edge) for edge in args.edges.split(",")]))
     else:
         classes = set(filter(None, args.classes.split(",")))
         print(compare_table(args.first, args.second, args.bound, classes))
