@@ -54,7 +54,7 @@ ci: function place early finish equivalence check-floorplan check-slack eco eco-
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 .PHONY: eco-equivalence eco-early eco-own-checks
 eco-equivalence: $(ECO_BUILD)/final.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_BUILD)/final.v
 
 eco-early: $(ECO_BUILD)/final.def
 	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/final.def --out build/signoff/early_eco

@@ -93,7 +93,6 @@ POWER_DEF ?= $(CHECKS_DEF)
 # Take the slow corner's parasitics of the last whole sign-off run when it exists
 POWER_SPEF ?= $(firstword $(wildcard build/signoff/whole/parasitics/SS.spef $(CHECKS_LAYOUT)/final.spef))
 POWER_WORK ?= $(CHECKS_WORK)/idle_power
-POWER_ANALYSIS ?= openroad -no_init -no_splash -exit -threads 3
 POWER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(POWER_NETLIST) SDC_FILE=$(FLOW_SDC)
 
 idle-power: $(CHECKS_CELLS)
