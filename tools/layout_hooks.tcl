@@ -12,6 +12,11 @@ proc repair_extracted_routes {args} {
     repair_routed_timing {*}$args
 }
 
+# The same, with hold repaired only at the ends under the margin
+proc repair_extracted_routes_missed_hold {args} {
+    repair_routed_timing {*}$args -hold_args {-hold_missed_only}
+}
+
 # Let the parasitic estimates follow an extraction rules file
 proc estimate_from_rules {rules} {
     set_extraction_rules_file $rules

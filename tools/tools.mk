@@ -9,6 +9,8 @@ SIM_VERILATE = poppy verilate
 # Bench run: file list, top, seed, cache folder
 SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 --cache $(4)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+# Extraction of the routed layout, by the extractor that sign-off uses
+EXTRACTOR = openroad -no_init -no_splash -exit -threads 4
 
 # Design
 SYNTH_TOP = seginus_dma
@@ -122,8 +124,6 @@ SIM_NETLIST = $(SIM) sim -nospecify -f $(1) --top $(2) --threads 1 --cache $(3)
 SIM_SCAN = $(call SIM_NETLIST,$(1),scan_shift_tb,$(2))
 SIM_XPROP_RTL = $(SIM) sim -f $(1) --top xprop_tb --threads 1 --cache $(2)
 SIM_XPROP_NETLIST = $(call SIM_NETLIST,$(1),xprop_tb,$(2))
-# Power analysis of the idle-power check: the layout tool's power report on the routed layout
-POWER_ANALYSIS ?= laypnr -exit -no_init -no_splash -threads 3
 # Bench runs on the netlist for power; the script fills in the braced fields
 SIM_POWER_BENCH = $(SIM) sim -nospecify -f {files} --top seginus_dma_tb --threads 1 --cache {cache}
 SIM_POWER_ACTIVITY = $(SIM) sim -nospecify -f {files} --top power_window --threads 1 --cache {cache} \
