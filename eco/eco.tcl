@@ -95,7 +95,7 @@ puts "eco: [llength $tree_cells] clock tree cells and [llength $tree_nets] clock
 
 # Repair and route in rounds, each on the extraction of the last route. Another round runs while setup is
 # under its floor or hold under half the flow's margin.
-set hold_floor [expr {$hold_margin / 2.0}]
+set hold_floor [expr {$routed_hold_margin / 2.0}]
 set setup_moves "unbuffer,sizeup,sizedown,swap,buffer,clone,vt_swap"
 set round 0
 set routed_nets {}
@@ -111,11 +111,13 @@ while {1} {
         -sequence $setup_moves
     set last_masters [note_step $steps setup $block $last_masters]
 
-    # Repair hold at the fast corner with the delay cells free. Only the ends under the margin are padded,
-    # because by default the repair also pads ends that meet it: on the frozen snapshot that took 2,687
-    # buffers for 3 ends under a margin of 10 ps.
+    # Repair hold at the fast corner with the delay cells free, on the frozen flow's routed margin and with the
+    # input ports timed as sign-off times them at FF. Only the ends under the margin are padded, because by
+    # default the repair also pads ends that meet it: on the frozen snapshot that took 2,687 buffers for 3
+    # ends under a margin of 10 ps. The next round reads the constraints again.
     unset_dont_use $hold_delay_cells
-    repair_hold_missed $hold_margin $repair_max_utilization
+    lower_port_hold_delay
+    repair_hold_missed $routed_hold_margin $repair_max_utilization
     set_dont_use $hold_delay_cells
     set last_masters [note_step $steps hold $block $last_masters]
 

@@ -32,12 +32,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build_dir/final.v
 
-# Time the extracted layout behind the tree
-estimate_from_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Time the layout behind the tree with the routed parasitics of the sign-off extractor. Fill adds no wire.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $build_dir/9_route.spef
 report_slack final
 report_tree $report_dir/final_tree.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt

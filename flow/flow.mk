@@ -21,7 +21,7 @@ CHECK_FLOORPLAN_ARGS := --def $(PLACE_DEF) --reports $(FLOW_BUILD)/reports --set
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 
-.PHONY: floorplan pdn scanswap gplace stitch place picture cts groute droute route vtswap finish gds final-picture flow-force
+.PHONY: floorplan pdn scanswap gplace stitch place picture cts groute droute route extract vtswap finish gds final-picture flow-force
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -34,6 +34,7 @@ cts: $(FLOW_BUILD)/7_cts.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 droute: $(FLOW_BUILD)/9_route.odb
 route: droute
+extract: $(FLOW_BUILD)/9_route.spef
 vtswap: $(FLOW_BUILD)/10_vtswap.odb
 finish: $(FLOW_BUILD)/final.odb $(FINAL_DEF)
 gds: $(FINAL_GDS)
@@ -50,8 +51,11 @@ FLOW_INPUTS_picture := flow/picture.tcl flow/settings.tcl tools/layout_hooks.tcl
 FLOW_INPUTS_cts := flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/6_place.odb
 FLOW_INPUTS_groute := flow/global_route.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb
 FLOW_INPUTS_droute := flow/detail_route.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/8_groute.odb
-FLOW_INPUTS_vtswap := flow/vt_swap.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/9_route.odb
-FLOW_INPUTS_finish := flow/finish.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/10_vtswap.odb
+FLOW_INPUTS_extract := flow/extract.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_BUILD)/9_route.def
+FLOW_INPUTS_vtswap := flow/vt_swap.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/9_route.odb \
+	$(FLOW_BUILD)/9_route.spef
+FLOW_INPUTS_finish := flow/finish.tcl flow/settings.tcl tools/layout_hooks.tcl $(FLOW_SDC) $(FLOW_BUILD)/10_vtswap.odb \
+	$(FLOW_BUILD)/9_route.spef
 FLOW_INPUTS_gds := flow/gds.py $(FINAL_DEF)
 FLOW_INPUTS_final-picture := flow/picture.tcl flow/settings.tcl tools/layout_hooks.tcl $(FINAL_DEF)
 
@@ -110,14 +114,19 @@ $(FLOW_BUILD)/8_groute.odb: $(FLOW_STAMPS)/groute.sum
 	$(call flow_stage,groute,$(PNR),flow/global_route.tcl)
 
 $(FLOW_STAMPS)/droute.sum: $(FLOW_BUILD)/8_groute.odb
-$(FLOW_BUILD)/9_route.odb: $(FLOW_STAMPS)/droute.sum
+$(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.def &: $(FLOW_STAMPS)/droute.sum
 	$(call flow_stage,droute,$(PNR),flow/detail_route.tcl)
 
-$(FLOW_STAMPS)/vtswap.sum: $(FLOW_BUILD)/9_route.odb
+# Parasitics of the routed layout from the extractor that sign-off uses
+$(FLOW_STAMPS)/extract.sum: $(FLOW_BUILD)/9_route.def
+$(FLOW_BUILD)/9_route.spef: $(FLOW_STAMPS)/extract.sum
+	$(call flow_stage,extract,$(EXTRACTOR),flow/extract.tcl)
+
+$(FLOW_STAMPS)/vtswap.sum: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.spef
 $(FLOW_BUILD)/10_vtswap.odb: $(FLOW_STAMPS)/vtswap.sum
 	$(call flow_stage,vtswap,$(PNR),flow/vt_swap.tcl)
 
-$(FLOW_STAMPS)/finish.sum: $(FLOW_BUILD)/10_vtswap.odb
+$(FLOW_STAMPS)/finish.sum: $(FLOW_BUILD)/10_vtswap.odb $(FLOW_BUILD)/9_route.spef
 $(FLOW_BUILD)/final.odb $(FINAL_DEF) $(FLOW_BUILD)/final.v &: $(FLOW_STAMPS)/finish.sum
 	$(call flow_stage,finish,$(PNR),flow/finish.tcl)
 

@@ -141,8 +141,25 @@ set macro_clock_wire_delay 0.6
 # to output at FF took 4,900 hold buffers when they were clocked at the register mean (route-g1). The
 # write side has the setup slack for it, and the read path to the capture registers gains the same.
 set macro_clock_advance 90
-set hold_margin 10
+
+# Hold margins. The repairs pad only the ends under their margin: by default the repair also pads ends that
+# meet it, and 5,695 of route-h6's 10,692 traced hold cells padded ends that already met 10 ps (run
+# hold-h6). The routed repair reads the exact extraction, whose hold at FF came within 3 ps of sign-off's
+# parasitics at the scan and register ends under 20 ps, and within 5 ps at those under 30 ps; sign-off's own
+# 8 ps of uncertainty is already in the constraints. The earlier repairs on the estimates aim lower still
+# than their old 10 ps, so that ends which only the estimates put under it are left to the routed repair.
+set hold_margin 5
+set routed_hold_margin 6
+# SRAM inputs keep a wider margin on the estimates: their ends came up to 27 ps worse at sign-off than on
+# the global routes, as the wires along the macro edge route, and up to 14 ps worse than on the exact
+# extraction (hold-h6)
 set macro_hold_margin 20
+set routed_macro_hold_margin 10
+# The constraints count port delays from a register whose clock arrives near the mean. With both corners
+# loaded the flow picks that register over both, and at FF its clock came 7.7 ps later than the one that
+# sign-off picks at FF alone, so the flow saw hold from the core's input ports that much better
+# (hold-h6). The hold repairs lower the minimum input delay of those ports by this much.
+set port_hold_margin 8
 
 # Global route
 set route_signal_layers {M2 M7}
@@ -231,16 +248,12 @@ proc report_slack {stage} {
 # margin for the repair alone, because their typical-only view and the wires along the macro edge
 # leave them short at sign-off otherwise.
 proc repair_slack {slew_margin} {
-    global setup_margin hold_margin macro_hold_margin macro_clock_pin repair_max_utilization cap_margin
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend pins [get_pins [$inst getName]/$macro_clock_pin]
-        }
-    }
+    global setup_margin hold_margin macro_hold_margin repair_max_utilization cap_margin
+    set pins [macro_clock_pins]
     set_clock_uncertainty -hold $macro_hold_margin $pins
     raise_ready_delay
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+    lower_port_hold_delay
     repair_hold $hold_margin
 
     # Hold buffers on long wires can break the slew limit, and the slew repair can cost hold: repair
@@ -252,6 +265,26 @@ proc repair_slack {slew_margin} {
     repair_scan_enable $slew_margin
 }
 
+# Clock pins of the SRAMs
+proc macro_clock_pins {} {
+    global macro_clock_pin
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/$macro_clock_pin]
+        }
+    }
+    return $pins
+}
+
+# Lower the minimum input delay of the core's input ports for a hold repair, so that the flow times their hold
+# no better than sign-off does at FF alone. Reading the constraints again restores it.
+proc lower_port_hold_delay {} {
+    global port_hold_margin
+    set ports [concat $::west_inputs $::east_inputs [get_ports rst_n] $::test_inputs]
+    set_input_delay {*}$::core_outside -min [expr {-$port_hold_margin}] -add_delay $ports
+}
+
 # Raise the input delay of the egress ready ports for a repair. Reading the constraints again
 # restores it.
 proc raise_ready_delay {} {
@@ -260,11 +293,11 @@ proc raise_ready_delay {} {
         [get_ports $ready_ports]
 }
 
-# Repair hold with the delay cells free
+# Repair hold at the ends under the margin, with the delay cells free
 proc repair_hold {margin} {
     global hold_delay_cells repair_max_utilization
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $margin -max_utilization $repair_max_utilization
+    repair_hold_missed $margin $repair_max_utilization
     set_dont_use $hold_delay_cells
 }
 
