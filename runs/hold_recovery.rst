@@ -151,3 +151,86 @@ Findings:
   ends that missed hold on the estimates. Their chains stitch neighbouring
   flops, and at zero skew a scan input has about 9 ps (*Closure of the
   frozen design*), just under the 10 ps margin.
+
+Layout runs
+-----------
+
+Each run is the whole flow from synthesis on the frozen outline, macro
+places, pins, power grid and clock tree plan; ``slack-*`` runs are ``signoff
+run --only slack`` on the run's layout. Slack in the flow columns is the
+flow's own final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow setup, hold (ps)
+     - Hold cells, placed cells
+     - Sign-off slack only
+     - Result
+   * - ``route-h6``
+     - Release 1.0
+     - +21.1, +9.0
+     - 10,721, 89,087
+     - ``slack-h6``: +19.4, +9.0
+     - The starting point
+   * - ``route-i1``
+     - Every hold repair pads only the ends under its margin: 5 ps on the
+       estimates, 6 ps on the exact extraction; SRAM inputs 20 and 10 ps
+       more; the input ports' minimum delay lowered by 8 ps for the repairs
+     - +12.3, +5.9
+     - 4,616, 82,907
+     - ``slack-i1``: setup -3.1 ps on one path, hold +3.0 ps
+     - Not kept
+   * - ``route-i2``
+     - As ``route-i1``, with the ports' lowered delay only around the hold
+       repairs, and the threshold swap and the final report on the
+       parasitics of sign-off's extractor
+     - +21.4, +2.3
+     - 4,475, 82,779
+     - ``slack-i2``: PASS, setup +18.3 ps, hold +2.3 ps
+     - The new frozen database
+   * - ``route-i3``
+     - As ``route-i2``, with 25 ps more input delay on the ready ports for
+       the repairs instead of 15
+     - stopped in detailed routing
+     - n/a
+     - n/a
+     - Not kept
+
+``route-i1`` halved the hold cells, and its hold at sign-off came out 3 ps
+above zero, as the measurement predicted for a routed margin of 6 ps. It
+failed on setup in two ways:
+
+- One path, ``capture_check[0]`` to ``syndrome[0]`` in the alternate
+  decoder, had +24.3 ps in the flow and -3.1 ps at sign-off. Its arrival was
+  29 ps later with sign-off's parasitics, two of its nets carrying a fifth
+  more capacitance. The flow's own extraction gave +24.3 ps with or without
+  the via resistances and coupling list; OpenROAD's extractor on the same
+  DEF, with the kit's via resistances, gave -3.0 ps, as sign-off. The
+  threshold swap had moved the path's cells to RVT on the flow's figure.
+  The new ``extract`` stage writes the routed layout's parasitics with
+  OpenROAD's extractor, and the threshold swap and the final report time
+  with them.
+- The ready ports kept 12 to 13 ps where ``route-h6`` kept 28 ps: the setup
+  repair after global routing stopped 10 ps short on ``ae_ready`` to a clock
+  gate enable, whose path came out with eight cells and 195 ps where
+  ``route-h6`` has six and 181 ps. The ports' lowered minimum delay was in
+  force during the setup repair too, whose own hold steps then saw the
+  ingress port paths miss by 29 ps and padded them. In ``route-i2`` it
+  applies to the hold repairs alone, and the repair after global routing
+  ends 0.2 ps short of its aim on the ready ports instead of 10 ps.
+
+``route-i2`` ran twice: the first threshold swap stopped at its own check
+(setup 35.4 to 14.9 ps), because reading the constraints again after the
+swap picked the port delays' reference register anew, from clock arrivals
+that the swapped flops' pins had moved, and port paths moved by 5 ps. The
+swap now restores the ready ports' input delay without reading the
+constraints.
+
+``route-i3`` asked 25 ps more on the ready ports to win back the margin of
+``route-h6`` for the kit update. The setup repair after global routing then
+ended 24 ps short on ``ae_ready`` in its own view (``route-i2``: 0.2 ps),
+and setup after global routing fell from +11.2 to -0.5 ps, so the run was
+stopped.
