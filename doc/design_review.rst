@@ -13,6 +13,7 @@ led to a change of the design; the others were already prevented and now have
 a directed run. Items R20 to R24 come from a review of the signed-off frozen
 design (the README, the run records, the constraints, the floorplan script,
 the sign-off configuration and the layout picture) before the kit-update ECO.
+Item R25 comes from a review of release 1.0 for its cell count.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,18 @@ the sign-off configuration and the layout picture) before the kit-update ECO.
      - The picture now outlines and names each SRAM by bank and lane and
        shades the standard cells by unit, without wires.
      - ``make layout-picture``
+   * - R25
+     - Release 1.0 held 10,721 hold cells, 12% of its 89,087 placed cells.
+       Traced on ``route-h6``, 5,695 of them padded ends that already met
+       the flow's 10 ps margin, and the flow saw hold from the core's input
+       ports about 8 ps better than sign-off does at FF alone.
+     - Moderate
+     - No change of the design. Every hold repair pads only the ends under
+       its margin; the margin on the routed design is 6 ps, from the
+       correlation of the flow's extraction with sign-off's parasitics, with
+       wider margins at the SRAM inputs; the hold repairs time the input
+       ports 8 ps earlier; the threshold swap and the final report time with
+       sign-off's extractor. ``route-i2`` holds 4,475 hold cells and 82,779
+       placed cells.
+     - ``make hold-measure`` (``hold-h6``); runs ``route-i1`` to
+       ``route-i3``, ``slack-i1``, ``slack-i2`` (*Hold recovery*)

@@ -479,31 +479,34 @@ the floorplan script from the synthesized netlist, as described below.
 Routed size
 ~~~~~~~~~~~
 
-The routed frozen design (``route-h6``) holds about 89,000 cells, not the
-80,000 of the plan. The plan's 16,000 cells for trees, repair and hold
-buffers come to about 20,000.
+The routed frozen design of release 1.1 (``route-i2``) holds 82,779 placed
+cells, not the 80,000 of the plan. The plan's 16,000 cells for trees, repair
+and hold buffers come to about 14,000.
 
-=============================================== =======
-Cells of ``route-h6``                           Count
-=============================================== =======
-Synthesized cells kept (of 69,379)              68,726
-SRAMs                                           20
-Hold delay cells and buffers                    10,721
-Setup repair buffers and rebuilt gates          6,774
-Port buffers                                    2,067
-Clock tree and SRAM clock buffers               677
-Slew repair buffers                             122
-Total                                           89,107
-=============================================== =======
+=============================================== ============ ============
+Cells                                           ``route-h6`` ``route-i2``
+=============================================== ============ ============
+Synthesized cells kept (of 69,379)              68,726       68,726
+SRAMs                                           20           20
+Hold delay cells and buffers                    10,721       4,475
+Setup repair buffers and rebuilt gates          6,774        6,702
+Port buffers                                    2,067        2,067
+Clock tree and SRAM clock buffers               677          677
+Slew repair buffers                             122          132
+Total                                           89,107       82,799
+=============================================== ============ ============
 
-The hold cells are mostly one ``HB1xp67`` at a scan input (7,256 of them) or
-a functional flop (2,547). A scan input has about 9 ps of hold at zero skew,
-under the flow's 10 ps margin, and the cells that the setup repair speeds up
-at the clock tree are slowed again by the threshold swap after routing, so
-three quarters of these ends would meet hold without their cell. The setup
-buffers drive the 512-bit datapaths and the link-down and epoch fan-out. None
-of these cells can be removed without giving up hold margin or setup, so the
-planned size of the block is corrected to about 89,000 placed cells.
+Release 1.0 (``route-h6``) held 10,721 hold cells, and the planned size was
+corrected to about 89,000 placed cells then. A measurement of that layout
+(*Hold recovery*) showed that 5,695 of them padded ends that already met the
+flow's margin, because the hold repair pads such ends by default, and that
+the exact extraction of the routed design comes within 3 to 6 ps of
+sign-off's parasitics at the ends near the margin. Every hold repair now pads
+only the ends under its margin, and the margin on the routed design is 6 ps
+where it was 10 ps on the estimates. Of the 4,475 hold cells left, 2,584 are
+at scan inputs and 1,177 at functional flops. The planned size of the block
+is therefore corrected to about 83,000 placed cells (82,779 in
+``route-i2``); the ECO level adds its own 1,498.
 
 Floorplan
 ---------
