@@ -234,3 +234,100 @@ constraints.
 ended 24 ps short on ``ae_ready`` in its own view (``route-i2``: 0.2 ps),
 and setup after global routing fell from +11.2 to -0.5 ps, so the run was
 stopped.
+
+The frozen level, before and after
+----------------------------------
+
+``whole-5`` is ``signoff run signoff/seginus_dma.toml --record -j 8`` on
+``route-i2`` at commit 25b9e70: SIGNOFF PASS, 28 passed, in 52 minutes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 702 s
+   PASS  ir           2 of 2 items passed, 2928 s
+   PASS  mutants      2 of 2 items passed, 3138 s
+   SIGNOFF PASS seginus_dma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks ran on ``route-i2`` with ``whole-5``'s parasitics at commit
+3e2356e (``make own-checks``): scan shift through 16 of 16 chains, no
+unknown control output after reset on the RTL and the routed netlist, SLVT
+3.2% (2,663 of 82,779 cells), idle power 6.81% of full load, and skew at
+port registers 21.6 ps for ``clk`` (insertion delay 294.4 to 335.7 ps, mean
+of all registers 315.9 ps) and 3.4 ps for ``hclk`` (161.8 to 167.8 ps).
+Hold cells by class come from ``make hold-breakdown`` (the flow's
+extraction), as in *Closure of the frozen design*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0: ``route-h6``, ``whole-4``
+     - Release 1.1: ``route-i2``, ``whole-5``
+   * - Hold cells: SRAM inputs
+     - 519
+     - 411
+   * - Hold cells: scan inputs (``shift``)
+     - 7,256
+     - 2,584
+   * - Hold cells: functional flops
+     - 2,547
+     - 1,177
+   * - Hold cells: other logic pins
+     - 398
+     - 303
+   * - Hold cells, all
+     - 10,721 (681 um²)
+     - 4,475 (335 um²)
+   * - Port buffers (in, out)
+     - 731, 1,336
+     - 731, 1,336
+   * - Placed cells
+     - 89,087
+     - 82,779
+   * - Standard-cell area (sign-off)
+     - 16,098 um²
+     - 15,762 um²
+   * - Setup WNS and TNS at SS, both modes
+     - +19.4 ps, 0
+     - +18.3 ps, 0
+   * - Setup from ``ae_ready``, ``pe_ready`` at SS
+     - +29.3, +45.9 ps
+     - +27.4, +31.4 ps (``slack-i2``)
+   * - Hold WNS at FF, both modes
+     - +9.0 ps
+     - +2.3 ps
+   * - SLVT share
+     - 3.4%
+     - 3.2%
+   * - Standard-cell leakage, full-load window (own check's analysis)
+     - 0.630 mW
+     - 0.598 mW
+   * - Standard-cell power, idle and full load (own check)
+     - 1.940 and 28.243 mW (6.87%)
+     - 1.914 and 28.119 mW (6.81%)
+   * - Power, sign-off (SRAMs estimated)
+     - 158.94 mW
+     - 158.81 mW
+   * - IR drop, VDD and VSS
+     - 1.54%, 1.70%
+     - 1.78%, 1.71%
+   * - Router violations
+     - 0
+     - 0
+
+The ``route-h6`` power figures of the own check are those of its analysis
+in the layout tool with ``slack-h6``'s parasitics (idle 1.940 mW, as
+release 1.0's OpenROAD figure; full load 28.243 against 28.199 mW). The
+sign-off figures of the ready ports come from ``slack-i2``, the same layout.
+
+Hold cells fell by 58% and placed cells by 7.1%. The hold cells left are
+mostly scan inputs (2,584) and functional flops (1,177): ends that missed
+the routed margin of 6 ps on the exact extraction, or the 5 ps margin on the
+global routes, where the estimate runs up to 15 ps optimistic. Hold at
+sign-off fell from +9.0 to +2.3 ps, as planned: the margin now covers the
+difference between the two extractions and nothing more. VDD drop rose from
+1.54% to 1.78%, still under the 3% limit; its worst point in ``whole-5`` is
+an SRAM clock buffer of bank 0 (``macro_clkbuf_111262``, 11.2 mV).
+
+``flow_hold_place`` stays in ``signoff/pending``: the placement is that of
+``route-h6``, so hold after placement with ideal clocks is still -9.4 ps.
