@@ -324,15 +324,125 @@ the core.
      - 0 (routing check), drc passes
      - 89,087, 90,643
      - as above
+   * - ``slack-h6``
+     - 3e870c6
+     - Sign-off ``--only slack`` on ``route-h6`` rebuilt, for its parasitics: PASS
+     - +19.4
+     - 0
+     - +9.0
+     - n/a
+     - not run
+     - 89,087
+     - as ``route-h6``
+   * - ``hold-h6``
+     - 1b32b49
+     - ``make hold-measure`` on ``route-h6``: the traced stages rebuilt it bit for bit
+     - +21.1 (flow)
+     - 0
+     - +9.0 (flow)
+     - n/a
+     - n/a
+     - 89,087
+     - as ``route-h6``
+   * - ``route-i1``
+     - 1b32b49 with the hold changes of a564b9b in progress
+     - Finished layout: hold repairs of the ends under the margin
+     - +12.3
+     - 0
+     - +5.9
+     - 1,223
+     - 0
+     - 82,907
+     - 31,455 um², 65%
+   * - ``slack-i1``
+     - as ``route-i1``
+     - Sign-off ``--only slack`` on ``route-i1``: FAIL, one path
+     - -3.1
+     - -3.1
+     - +3.0
+     - n/a
+     - not run
+     - 82,907
+     - as ``route-i1``
+   * - ``route-i2``
+     - a564b9b
+     - Finished layout: the new frozen database
+     - +21.4
+     - 0
+     - +2.3
+     - 1,223
+     - 0
+     - 82,779
+     - 31,450 um², 65%
+   * - ``slack-i2``
+     - a564b9b
+     - Sign-off ``--only slack`` on ``route-i2``: PASS
+     - +18.3
+     - 0
+     - +2.3
+     - n/a
+     - not run
+     - 82,779
+     - as ``route-i2``
+   * - ``measure-i2``
+     - a564b9b
+     - ``route-i2`` under the updated kit, no repair (``make eco-measure``)
+     - ready ports +15.3, +18.2
+     - n/a
+     - +5.6 (flow)
+     - n/a
+     - n/a
+     - 82,779
+     - n/a
+   * - ``route-i3``
+     - a564b9b with 25 ps on the ready ports
+     - Stopped in detailed routing
+     - -0.5 (global route)
+     - n/a
+     - n/a
+     - 1,223
+     - not routed
+     - n/a
+     - n/a
+   * - ``eco-i2``
+     - a564b9b, on ``route-i2`` under the updated kit
+     - ECO: swaps, repair, routing of changed nets, fill, GDS
+     - +10.0
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - 84,277
+     - 31,594 um²
+   * - ``slack-eco-i2``
+     - a564b9b
+     - Sign-off ``--only slack`` of ``seginus_dma_eco`` on ``eco-i2``: PASS
+     - +10.7
+     - 0
+     - +2.5
+     - n/a
+     - not run
+     - 84,277
+     - as ``eco-i2``
+   * - ``whole-5``
+     - 25b9e70
+     - Whole sign-off run with ``--record`` on ``route-i2``: SIGNOFF PASS
+     - +18.3
+     - 0
+     - +2.3
+     - n/a
+     - 0 (routing check), drc passes
+     - 82,779
+     - 31,211 um², 64%
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``).
 
-``runs/signoff.csv`` holds the main figures of ``whole-4`` and, under the
-level ``seginus_dma_eco``, of ``whole-eco-1``. It is written by
+``runs/signoff.csv`` holds the main figures of ``whole-5`` and, under the
+level ``seginus_dma_eco``, of ``whole-eco-2``. It is written by
 ``signoff run signoff/seginus_dma.toml --record`` and is not edited by hand;
 the sign-off's record check holds later runs within 2% of it.
