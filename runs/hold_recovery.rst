@@ -331,3 +331,107 @@ an SRAM clock buffer of bank 0 (``macro_clkbuf_111262``, 11.2 mV).
 
 ``flow_hold_place`` stays in ``signoff/pending``: the placement is that of
 ``route-h6``, so hold after placement with ideal clocks is still -9.4 ps.
+
+The ECO on the new frozen database
+----------------------------------
+
+``eco-i2`` is ``make eco`` on ``route-i2`` at commit a564b9b, whose ECO
+repairs hold on the frozen flow's routed margin of 6 ps, with the input
+ports timed for hold as in the frozen flow. It took 143 s at four threads
+and two rounds: setup +3.2 then +10.0 ps, hold +4.5 then +6.1 ps in the
+flow's extraction, 0 router and 0 antenna violations. ``make eco-checks``
+passes: none of the 103 banned masters among the ECO's instances, and the
+macros, supply wires, vias and pin shapes equal to the frozen database's.
+``whole-eco-2`` is ``signoff run signoff/seginus_dma_eco.toml --record -j 8``
+at commit 62c1e70: SIGNOFF PASS, 29 passed (the frozen kinds ports, pins, pin order, outline, logic and clock tree with 0 changes), in 56 minutes. The frozen level's own checks on
+the ECO database with ``whole-eco-2``'s parasitics (``make eco-own-checks``)
+pass: scan shift 16 of 16 chains, four-state reset, SLVT 6.2% (5,211 of
+84,277 cells), idle power 7.56% of full load, and port-register skew 23.2 ps
+for ``clk`` (300.6 to 345.6 ps, mean 322.4 ps) and 4.0 ps for ``hclk``
+(165.0 to 171.5 ps).
+
+Changed instances (``build/seginus_dma_eco/reports/changed_instances.rpt``),
+against release 1.0's ECO (``eco-h6``):
+
+.. code-block:: text
+
+   eco-i2
+   kind     banned  setup  hold  limits  legalization  total
+   added         0   1483    10       5             0   1498
+   removed       0      0     0       0             0      0
+   resized     745   5082     0      33             0   5860
+   moved         0      0     0       0            66     66
+   total       745   6565    10      38            66   7424
+
+   eco-h6
+   added         0   1546     3       7             0   1556
+   resized     863   4954     0      22             0   5839
+   moved         0      0     0       0            31     31
+   total       863   6500     3      29            31   7426
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0: ``eco-h6``, ``whole-eco-1``
+     - Release 1.1: ``eco-i2``, ``whole-eco-2``
+   * - Hold cells (``make hold-breakdown`` on the ECO database)
+     - 10,721 of the frozen level and 3 added; not broken down
+     - 4,488: SRAM inputs 411, scan inputs 2,596, functional flops 1,178,
+       other logic pins 303
+   * - Port buffers (in, out)
+     - 731, 1,336
+     - 731, 1,336
+   * - Placed cells
+     - 90,643
+     - 84,277
+   * - Standard-cell area (sign-off)
+     - 16,265 um²
+     - 15,906 um²
+   * - Setup WNS and TNS at SS, both modes
+     - +9.4 ps, 0
+     - +10.7 ps, 0
+   * - Hold WNS at FF, both modes
+     - +9.4 ps
+     - +2.5 ps
+   * - SLVT share
+     - 5.9%
+     - 6.2%
+   * - Standard-cell leakage, full-load window (own check's analysis)
+     - not recorded (analysis in OpenROAD)
+     - 0.828 mW
+   * - Standard-cell power, idle and full load (own check)
+     - 2.228 and 29.488 mW (7.56%, OpenROAD)
+     - 2.221 and 29.371 mW (7.56%)
+   * - Power, sign-off (SRAMs estimated)
+     - 160.42 mW
+     - 160.26 mW
+   * - IR drop, VDD and VSS
+     - 1.55%, 1.71%
+     - 1.79%, 1.72%
+   * - Router violations
+     - 0
+     - 0
+
+Kit-update measurement
+----------------------
+
+``measure-i2`` is ``make eco-measure`` on ``route-i2``: every banned
+instance swapped to its allowed master, the updated RC, no repair, timed in
+the flow's extraction.
+
+.. code-block:: text
+
+   port      stock_worst  updated_worst  delta  endpoints  updated_violating
+   ae_ready  23.93        15.27          -8.66  747        0
+   pe_ready  25.93        18.20          -7.73  180        0
+
+``measure-h6`` had +28.30 to +21.65 ps and +39.23 to +31.26 ps. The ready
+paths stay above zero with no repair, so the ECO needs no slack from a path
+that starts at a port, and ``eco-i2`` closes them; but the recovered design
+keeps 6.4 ps (``ae_ready``) and 13.1 ps (``pe_ready``) less in hand for the
+update than ``route-h6`` did. The worst ready paths end at the enables of
+the egress clock gates, whose setup time at SS is about 117 ps, and the
+setup repair after global routing stops short of its aim on them.
+``route-i3`` asked 25 ps instead of 15 ps more on those ports, and the
+repair stopped further short (*Layout runs* above). This stays open.

@@ -15,61 +15,94 @@ update by ECO.
 
 ![Floorplan of the routed frozen design](doc/images/layout.png)
 
-*Routed frozen design of run `route-h6`, drawn by `make layout-picture`:
+*Routed frozen design of run `route-i2`, drawn by `make layout-picture`:
 the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: release 1.0, made from commit a333044.** Both levels give SIGNOFF
-PASS in their release runs (`signoff run --release`: `release-1` for
-`seginus_dma`, `release-eco-1` for `seginus_dma_eco`) and again in one
-`make signoff` from a clean checkout of that commit (`signoff-1`), which
-rebuilt both databases bit for bit and passed the own checks of both levels.
-Nothing of the specification is open; one flow check stands in
-`signoff/pending` (below).
+**Status: release 1.1, made from commit the commit that *Release 1.1* in `runs/` names.** Both levels give
+SIGNOFF PASS in whole sign-off runs with `--record` (`whole-5` for
+`seginus_dma`, `whole-eco-2` for `seginus_dma_eco`) and with `--release`
+(`release-2`, `release-eco-2`), and the own checks of both levels pass.
+One `make signoff` from a clean checkout of the release commit is still
+to run (open, below). Nothing of the specification is open; one flow check stands
+in `signoff/pending` (below).
 
-Figures come from the runs named in each row: `route-h6` and `whole-4` for
-the frozen level (commit 7111719), `eco-h6` and `whole-eco-1` for the ECO
-level (commit cf3b146), and the own checks on each with the parasitics of its
-whole run. Both commits build the same databases as a333044, and the release
-runs and `signoff-1` gave the same figures. The run records are in `runs/`:
-*Closure of the frozen design*, *Kit-update ECO*, *Power figures*,
-*Release 1.0* and the run table *Runs*.
+Figures come from the runs named in each row: `route-i2` and `whole-5` for
+the frozen level (commit 25b9e70), `eco-i2` and `whole-eco-2` for the ECO
+level (commit 62c1e70), and the own checks on each with the parasitics of
+its whole run. Both commits build the same databases as the release commit.
+The run records are in `runs/`: *Hold recovery* (release 1.1), *Closure of
+the frozen design*, *Kit-update ECO*, *Power figures*, *Release 1.0*,
+*Release 1.1* and the run table *Runs*.
 
 ## Targets against results
 
 | Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) |
 |---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +19.4 ps (`whole-4`) | +9.4 ps (`whole-eco-1`) |
-| Hold at FF, both modes | WNS >= 0 | +9.0 ps (`whole-4`) | +9.4 ps (`whole-eco-1`) |
-| Banned cells of the kit update | none in the ECO | 863 (not banned on this kit) | 0 (`make eco-checks`) |
-| Skew at port registers | 5% of the period | `clk` 21.1 ps, `hclk` 4.8 ps (own check) | `clk` 22.3 ps, `hclk` 4.6 ps (own check) |
-| Insertion delay at port registers, SS | reported | `clk` 292.9 to 333.1 ps, `hclk` 158.0 to 165.2 ps | `clk` 298.6 to 341.4 ps, `hclk` 161.2 to 168.2 ps |
-| SLVT share | at most 32% of cells | 3.4% | 5.9% |
-| Static IR drop per rail | at most 3% | VDD 1.54%, VSS 1.70% (`whole-4`) | VDD 1.55%, VSS 1.71% (`whole-eco-1`) |
-| Idle standard-cell power | at most 15% of full load | 6.88% (1.940 of 28.199 mW) | 7.56% (2.228 of 29.488 mW) |
-| Power, full load, sign-off | reported | 158.94 mW: 28.46 mW of standard cells, 130.48 mW of SRAMs (estimate) | 160.42 mW: 29.76 mW of standard cells, 130.66 mW of SRAMs (estimate) |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +18.3 ps (`whole-5`) | +10.7 ps (`whole-eco-2`) |
+| Hold at FF, both modes | WNS >= 0 | +2.3 ps (`whole-5`) | +2.5 ps (`whole-eco-2`) |
+| Banned cells of the kit update | none in the ECO | 745 (not banned on this kit) | 0 (`make eco-checks`) |
+| Skew at port registers | 5% of the period | `clk` 21.6 ps, `hclk` 3.4 ps (own check) | `clk` 23.2 ps, `hclk` 4.0 ps (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 294.4 to 335.7 ps, `hclk` 161.8 to 167.8 ps | `clk` 300.6 to 345.6 ps, `hclk` 165.0 to 171.5 ps |
+| SLVT share | at most 32% of cells | 3.2% | 6.2% |
+| Static IR drop per rail | at most 3% | VDD 1.78%, VSS 1.71% (`whole-5`) | VDD 1.79%, VSS 1.72% (`whole-eco-2`) |
+| Idle standard-cell power | at most 15% of full load | 6.81% (1.914 of 28.119 mW) | 7.56% (2.221 of 29.371 mW) |
+| Power, full load, sign-off | reported | 158.81 mW: 28.34 mW of standard cells, 130.47 mW of SRAMs (estimate) | 160.26 mW: 29.60 mW of standard cells, 130.65 mW of SRAMs (estimate) |
 | Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function |
 | Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same |
-| Size | about 80,000 placed cells (ceiling 160,000) | 89,087 placed (corrected plan: about 89,000) | 90,643 placed: 1,556 added by the ECO |
+| Size | about 80,000 placed cells (ceiling 160,000) | 82,779 placed (corrected plan: about 83,000) | 84,277 placed: 1,498 added by the ECO |
 | Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) |
 | Router violations | none | 0 | 0 |
 | Coverage | 90% of lines and branches | 100%, 100% | the same bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-4`) | 29 of 30, 20 of 20 (`whole-eco-1`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-5`) | 29 of 30, 20 of 20 (`whole-eco-2`) |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
-(*Power figures*). The own check's full-load figure is 0.9% under
-sign-off's standard cells on the same window.
+(*Power figures*). The own check's power analysis runs in the layout tool
+since release 1.1 (`tools/README.rst`).
 
-## Release 1.0
+## Release 1.1
 
-Made from commit a333044; the release record is *Release 1.0* in `runs/`.
-It delivers, for one block used eight times:
+Made from commit the commit that *Release 1.1* in `runs/` names; the release record is *Release 1.1* in
+`runs/`. It delivers the same parts as release 1.0 (below), rebuilt on a
+frozen database with fewer hold cells.
+
+What changed against release 1.0, and what it gained (*Hold recovery*):
+
+- Every hold repair of the frozen flow pads only the ends under its margin.
+  The margin on the routed design is 6 ps, from an end-by-end correlation of
+  the flow's extraction with sign-off's parasitics; the estimates before
+  routing take 5 ps, and the SRAM inputs keep 20 and 10 ps more. The hold
+  repairs time the core's input ports as sign-off times them at FF alone.
+  Hold cells fell from 10,721 to 4,475 and placed cells from 89,087 to
+  82,779 (-7.1%); standard-cell area fell from 16,098 to 15,762 um², and
+  full-load leakage of the standard cells from 0.630 to 0.598 mW. Hold at
+  sign-off is now +2.3 ps where it was +9.0 ps.
+- The threshold swap and the flow's final report time the routed layout
+  with the parasitics of sign-off's extractor (new stage `extract`), after
+  a path that the flow's own extraction put at +24.3 ps came out at
+  -3.0 ps at sign-off.
+- The ECO repairs hold on the same routed margin, on the new frozen
+  database: 1,498 cells added, 5,860 resized, 66 moved, against 1,556,
+  5,839 and 31 in release 1.0.
+- The kit-update measurement on the new frozen database leaves the ready
+  ports at +15.3 (`ae_ready`) and +18.2 ps (`pe_ready`) with no repair,
+  where `route-h6` kept +21.7 and +31.3 ps (below, open).
+- `make hold-measure` traces every repair of the frozen flow and compares
+  hold end by end between the flow's views and sign-off's parasitics.
+- The idle-power analysis runs in the layout tool; the Makefile calls the
+  equivalence proof by its neutral target name.
+
+Release 1.0 stays rebuildable: check out commit a333044 and run
+`make signoff` (or `make finish gds eco views`); its figures and runs are in
+*Release 1.0* and *Closure of the frozen design*.
+
+The release delivers, for one block used eight times:
 
 - the RTL (`rtl/`, top `seginus_dma`, `WINDOWS` = 3) and its self-checking
-  bench with the reference model (`tb/`);
+  bench with the reference model (`tb/`, unchanged since release 1.0);
 - constraints for the modes `func` and `shift` (`constraints/`);
 - the make-driven layout flow of the frozen level (`flow/`) and the scripted
   kit update and ECO of `seginus_dma_eco` (`eco/`), which rebuild both
@@ -87,26 +120,37 @@ It delivers, for one block used eight times:
 
 Closed:
 
-- The frozen design `seginus_dma`: SIGNOFF PASS with `--record` (`whole-4`),
-  with `--release` (`release-1`) and in `signoff-1`; own checks passing on
-  it (scan shift 16 of 16 chains, four-state reset, SLVT share, idle power,
-  port-register skew). Hold and port buffers were cut from 15,554 to 10,721
-  cells, and the egress ready ports keep the margin that the kit update
-  takes (*Closure of the frozen design*).
-- The kit-update ECO `seginus_dma_eco`: the updated kit derived by script,
-  the ECO stage in `make eco`, SIGNOFF PASS with `--record` (`whole-eco-1`),
-  with `--release` (`release-eco-1`) and in `signoff-1`; its own checks
+- The frozen design `seginus_dma` of release 1.1: SIGNOFF PASS with
+  `--record` (`whole-5`) and with `--release` (`release-2`); own checks
+  passing on it (scan shift 16 of 16 chains, four-state reset, SLVT share,
+  idle power, port-register skew).
+- The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
+  (`whole-eco-2`) and with `--release` (`release-eco-2`); its own checks
   passing (no banned instance; macros and supply wiring as frozen; the
   frozen level's own checks on its database).
+- The hold recovery: 58% fewer hold cells, measured and recorded in
+  *Hold recovery*, with review row R25.
 - CI: both levels' layouts, the ECO's equivalence proof and early sign-off
-  (about 23 minutes alone on this machine, 30 beside a sign-off run).
+  (28 minutes from a clean clone with an empty HOME, beside a whole sign-off
+  run, at commit 3e2356e).
 
 Open:
 
+- `make signoff` from a clean checkout of the release commit with an empty
+  HOME has not run for release 1.1; release 1.0's (`signoff-1`) passed. It
+  takes about two and a quarter hours after a whole rebuild.
+- The ready ports' margin for the kit update is smaller than on
+  `route-h6`: with every banned cell swapped and the updated RC and no
+  repair, `ae_ready` keeps +15.3 ps and `pe_ready` +18.2 ps (`measure-i2`),
+  against +21.7 and +31.3 ps on `route-h6`. Both stay above zero, so the
+  ECO needs no slack that a port path cannot give, and sign-off of the ECO
+  level passes; but the margin asked of this release was not kept. Asking
+  the repairs for 25 ps more instead of 15 on those ports (`route-i3`) made
+  the setup repair stop further short, and was not kept.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
-  placement reads -9.4 ps with ideal clocks (run `route-h6`). Hold is
-  repaired after the clock tree, and sign-off passes hold on both levels;
-  the row is not a sign-off item.
+  placement reads -9.4 ps with ideal clocks (runs `route-h6` and `route-i2`,
+  whose placement is the same). Hold is repaired after the clock tree, and
+  sign-off passes hold on both levels; the row is not a sign-off item.
 
 Weaknesses, listed and not hidden:
 
@@ -115,10 +159,17 @@ Weaknesses, listed and not hidden:
   review*, R22).
 - SRAM power is an estimate on a typical-only model, and sign-off's total
   counts the SRAMs twice (*Power figures*).
-- The hold repair pads scan and flop ends that already meet the margin: in
-  the ECO, a repair of the missed ends only took 3 buffers where a plain
-  repair took 2,687. A frozen hold repair of that kind could cut hold cells
-  further, and would need both levels signed off again.
+- Hold at sign-off is +2.3 ps on the frozen level: the routed margin covers
+  the measured difference between the flow's extraction and sign-off's
+  parasitics at the ends near it (up to 3 ps under 20 ps of slack, 6 ps
+  under 30 ps), with little more in hand. A later change of the extraction
+  or of the repairs needs the correlation measured again (`make
+  hold-measure`).
+- The port delays count from a register that the constraints pick by its
+  clock arrival, and the flow, with both corners loaded, picks another one
+  than sign-off does at each corner; its port paths then move by several ps
+  each time the constraints are read (*Hold recovery*). The flow allows for
+  it at hold with 8 ps at the input ports; at setup it is not allowed for.
 
 ## Building and testing
 
