@@ -434,6 +434,16 @@ the core.
      - 0 (routing check), drc passes
      - 82,779
      - 31,211 um², 64%
+   * - ``whole-eco-2``
+     - 62c1e70
+     - Whole sign-off run of ``seginus_dma_eco`` with ``--record`` on ``eco-i2``: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +2.5
+     - n/a
+     - 0 (routing check), drc passes
+     - 84,277
+     - 31,355 um², 65%
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``

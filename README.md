@@ -197,10 +197,11 @@ only when the content of its inputs changes.
 |---|---|
 | `make synth`, `make count` | synthesis and cell counts by unit |
 | `make place` | floorplan, pins, power grid, scan swap, placement and stitching |
-| `make finish`, `make gds` | clock trees, routing, threshold swap, final views and the GDS |
+| `make finish`, `make gds` | clock trees, routing, extraction of the routed layout, threshold swap, final views and the GDS |
 | `make kit-update`, `make check-rc`, `make banned-count`, `make eco-measure` | the updated kit, its RC check, banned instances of a database, and the frozen design timed under the update |
 | `make eco`, `make eco-checks` | the ECO with its GDS and changed-instance report; no banned instance, macros and supply wiring as frozen |
 | `make hold-breakdown` | hold and port buffers by endpoint class |
+| `make hold-measure` | every repair of the frozen flow traced for the hold cells it adds, and hold compared end by end between the flow's views and sign-off's parasitics (`MEASURE_SPEF`) |
 | `make layout-picture`, `make picture` | the floorplan picture above; placement picture |
 | `make scan-shift`, `make xprop`, `make slvt`, `make idle-power`, `make port-skew`, `make own-checks` | own checks of scan chains, unknowns after reset, SLVT share, idle power and port-register skew, all of them; `make eco-own-checks` runs them on the ECO database |
 | `make sim-verilator`, `make sim` | the twelve bench run entries in Verilator and in the four-state simulator |
