@@ -444,13 +444,43 @@ the core.
      - 0 (routing check), drc passes
      - 84,277
      - 31,355 um², 65%
+   * - ``release-2``
+     - e8a7d12
+     - Release sign-off run of ``seginus_dma`` (``--release``) on ``route-i2``: SIGNOFF PASS
+     - +18.3
+     - 0
+     - +2.3
+     - n/a
+     - 0 (routing check), drc passes
+     - 82,779
+     - 31,211 um², 64%
+   * - ``release-eco-2``
+     - e8a7d12 (9a9a339 docs)
+     - Release sign-off run of ``seginus_dma_eco`` (``--release``) on ``eco-i2``: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +2.5
+     - n/a
+     - 0 (routing check), drc passes
+     - 84,277
+     - 31,355 um², 65%
+   * - ``ci-2``
+     - 9a9a339, clean clone
+     - ``.ci/run`` with an empty HOME: passed in 28 minutes; both DEFs rebuilt bit for bit
+     - as ``route-i2``
+     - 0
+     - as ``route-i2``
+     - 1,223
+     - 0
+     - 82,779, 84,277
+     - as above
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-5`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-2``. It is written by

@@ -20,13 +20,15 @@ the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: release 1.1, made from commit the commit that *Release 1.1* in `runs/` names.** Both levels give
+**Status: release 1.1, made from commit e8a7d12.** Both levels give
 SIGNOFF PASS in whole sign-off runs with `--record` (`whole-5` for
 `seginus_dma`, `whole-eco-2` for `seginus_dma_eco`) and with `--release`
 (`release-2`, `release-eco-2`), and the own checks of both levels pass.
-One `make signoff` from a clean checkout of the release commit is still
-to run (open, below). Nothing of the specification is open; one flow check stands
-in `signoff/pending` (below).
+A dry run of `.ci/run` in a clean clone of commit 9a9a339 (docs only
+against e8a7d12) rebuilt both databases bit for bit. One `make signoff` from a clean
+checkout of the release commit is still to run. Nothing of the
+specification is open; open are that run, the ready ports' margin asked of
+this release, and one flow check in `signoff/pending` (below).
 
 Figures come from the runs named in each row: `route-i2` and `whole-5` for
 the frozen level (commit 25b9e70), `eco-i2` and `whole-eco-2` for the ECO
@@ -65,7 +67,7 @@ since release 1.1 (`tools/README.rst`).
 
 ## Release 1.1
 
-Made from commit the commit that *Release 1.1* in `runs/` names; the release record is *Release 1.1* in
+Made from commit e8a7d12; the release record is *Release 1.1* in
 `runs/`. It delivers the same parts as release 1.0 (below), rebuilt on a
 frozen database with fewer hold cells.
 
@@ -132,7 +134,8 @@ Closed:
   *Hold recovery*, with review row R25.
 - CI: both levels' layouts, the ECO's equivalence proof and early sign-off
   (28 minutes from a clean clone with an empty HOME, beside a whole sign-off
-  run, at commit 3e2356e).
+  run, at commits 3e2356e and 9a9a339; the second rebuilt both DEFs bit for
+  bit as `route-i2` and `eco-i2`).
 
 Open:
 
