@@ -44,27 +44,30 @@ set fabric_outside [at_mean_arrival hclk]
 
 # West edge: write ingress
 set west_inputs [get_ports {in_valid in_header[*] in_data[*]}]
+set west_port_max 355
 set_input_delay {*}$core_outside -min 0 $west_inputs
-set_input_delay {*}$core_outside -max 355 $west_inputs
+set_input_delay {*}$core_outside -max $west_port_max $west_inputs
 set_output_delay {*}$core_outside -min 0 [get_ports in_ready]
-set_output_delay {*}$core_outside -max 355 [get_ports in_ready]
+set_output_delay {*}$core_outside -max $west_port_max [get_ports in_ready]
 
 # East edge: egress streams, acknowledgments and link state
 set east_inputs [get_ports {pe_ready ae_ready pa_valid pa_ack[*] aa_valid aa_ack[*] link_up[*]}]
 set east_outputs [get_ports {pe_valid pe_header[*] pe_data[*] ae_valid ae_header[*] ae_data[*] pa_ready aa_ready}]
 set east_input_max 445
+set east_output_max 400
 set_input_delay {*}$core_outside -min 0 $east_inputs
 set_input_delay {*}$core_outside -max $east_input_max $east_inputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
-set_output_delay {*}$core_outside -max 400 $east_outputs
+set_output_delay {*}$core_outside -max $east_output_max $east_outputs
 
 # South edge: AHB-Lite target, fabric reset and interrupt
 set south_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn}]
 set south_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+set fabric_port_max 1100
 set_input_delay {*}$fabric_outside -min 0 $south_inputs
-set_input_delay {*}$fabric_outside -max 1100 $south_inputs
+set_input_delay {*}$fabric_outside -max $fabric_port_max $south_inputs
 set_output_delay {*}$fabric_outside -min 0 $south_outputs
-set_output_delay {*}$fabric_outside -max 1100 $south_outputs
+set_output_delay {*}$fabric_outside -max $fabric_port_max $south_outputs
 
 # Core reset
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]

@@ -23,12 +23,14 @@ read_sdc $sdc_file
 
 # Time on the updated extraction. The port delays count from the mean clock arrival at the time the
 # constraints are read, so they are read again on the extracted clock tree, and the ports' loads then
-# call for a second extraction.
+# call for a second extraction. The core clock's ports are then timed from the register that sign-off
+# picks at SS, as in the frozen flow.
 proc time_extracted {stage rules} {
     global sdc_file
     extract_parasitics -for_timing -ext_model_file $rules
     read_sdc $sdc_file
     extract_parasitics -for_timing -ext_model_file $rules
+    set_port_max_delays [port_reference_offset] {}
     report_slack $stage
 }
 

@@ -32,10 +32,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build_dir/final.v
 
-# Time the layout behind the tree with the routed parasitics of the sign-off extractor. Fill adds no wire.
+# Time the layout behind the tree with the routed parasitics of the sign-off extractor, and the ports from
+# the register that sign-off picks at SS. Fill adds no wire.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $build_dir/9_route.spef
+set_port_max_delays [port_reference_offset] {}
 report_slack final
 report_tree $report_dir/final_tree.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt

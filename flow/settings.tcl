@@ -123,8 +123,8 @@ set routed_setup_margin 28
 # every banned cell swapped and no repair, and a path from a port has no slack to borrow. Every
 # repair and the threshold swap time them with the input delay raised by this much, so that the frozen
 # design keeps that slack in hand for the ECO.
-set ready_ports {ae_ready pe_ready}
-set ready_setup_margin 15
+set ready_setup_margins {ae_ready 15 pe_ready 15}
+set ready_ports [dict keys $ready_setup_margins]
 set slew_margin 10
 set cap_margin 10
 set repair_max_utilization 75
@@ -285,12 +285,61 @@ proc lower_port_hold_delay {} {
     set_input_delay {*}$::core_outside -min [expr {-$port_hold_margin}] -add_delay $ports
 }
 
-# Raise the input delay of the egress ready ports for a repair. Reading the constraints again
-# restores it.
+# The constraints count port delays from the register whose clock arrives nearest the mean. Sign-off picks
+# it at each corner alone, the flow over both corners at once, and at SS the register that sign-off picked
+# was clocked 7.9 ps later than the flow's on route-i2: the flow saw ae_ready at +35.3 ps where sign-off saw
+# +27.4 ps. This gives the slow-corner clock arrival of the core clock's register nearest that corner's mean
+# less that of the flow's register; 0 before the tree, where the delays count from the clock edge.
+proc port_reference_offset {} {
+    global setup_corner
+    set at [lsearch -exact $::core_outside -reference_pin]
+    if {$at < 0} {
+        return 0.0
+    }
+    set chosen [lindex $::core_outside [expr {$at + 1}]]
+    set arrivals [::clock_arrival::sinks clk]
+    if {![dict exists $arrivals $setup_corner]} {
+        error "port_reference_offset: no $setup_corner clock arrivals at the registers of clk"
+    }
+    set pins [dict get $arrivals $setup_corner]
+    set mean [::clock_arrival::mean $pins]
+    set nearest ""
+    set gap 1e9
+    dict for {pin time} $pins {
+        if {abs($time - $mean) < $gap} {
+            set nearest $pin
+            set gap [expr {abs($time - $mean)}]
+        }
+    }
+    set offset [expr {[get_property $nearest arrival_max_rise] - [get_property $chosen arrival_max_rise]}]
+    puts [format "port reference of clk: %s, at %s alone %s, %+.1f ps" [get_full_name $chosen] $setup_corner \
+        [get_full_name $nearest] $offset]
+    return $offset
+}
+
+# Set the maximum delays of the core clock's ports, counted from a register whose clock arrives offset ps
+# after the flow's: with port_reference_offset, the register that sign-off picks at SS, so that no repair
+# counts on time that sign-off does not give, nor gives away time that it does; with 0, the constraints' own
+# delays. Each call sets the delays in place of the earlier ones, which these ports allow, as each is timed
+# against one clock. The ready ports' input delay is then raised by their margins, when given: a delay added
+# on top of another of the same clock counts where it is the worse one. The fabric clock's ports and the test
+# pins keep the constraints' delays, as their budgets are half a period or more. Reading the constraints
+# again restores every delay too.
+proc set_port_max_delays {offset margins} {
+    set_input_delay {*}$::core_outside -max [expr {$::west_port_max + $offset}] $::west_inputs
+    set_input_delay {*}$::core_outside -max [expr {$::east_input_max + $offset}] $::east_inputs
+    set_input_delay {*}$::core_outside -max [expr {0.5 * $::core_period + $offset}] [get_ports rst_n]
+    set_output_delay {*}$::core_outside -max [expr {$::west_port_max - $offset}] [get_ports in_ready]
+    set_output_delay {*}$::core_outside -max [expr {$::east_output_max - $offset}] $::east_outputs
+    dict for {port margin} $margins {
+        set_input_delay {*}$::core_outside -max [expr {$::east_input_max + $offset + $margin}] -add_delay \
+            [get_ports $port]
+    }
+}
+
+# Port delays for a repair: aligned with sign-off, and the ready ports raised by their margins
 proc raise_ready_delay {} {
-    global ready_ports ready_setup_margin
-    set_input_delay {*}$::core_outside -max [expr {$::east_input_max + $ready_setup_margin}] -add_delay \
-        [get_ports $ready_ports]
+    set_port_max_delays [port_reference_offset] $::ready_setup_margins
 }
 
 # Repair hold at the ends under the margin, with the delay cells free

@@ -11,6 +11,8 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $build_dir/9_route.spef
+set port_offset [port_reference_offset]
+set_port_max_delays $port_offset {}
 report_slack vtswap_before
 set setup_before [worst_slack -max -corner $setup_corner]
 set hold_before [worst_slack -min -corner $hold_corner]
@@ -95,7 +97,7 @@ proc cell_slew {outputs} {
 }
 
 # Keep the margin of the egress ready ports while swapping
-raise_ready_delay
+set_port_max_delays $port_offset $ready_setup_margins
 
 # Swap in rounds, from the cells with the most setup slack down. A round swaps every cell with at
 # least the margin and its step of slack to spare, then puts back those that fell under the margin
@@ -143,11 +145,11 @@ foreach step $vt_swap_steps {
     }
 }
 
-# Check that neither setup nor hold lost ground. The ready ports get their own input delay back without
-# reading the constraints again: that picks the port delays' reference register anew from clock arrivals
-# that the swapped flops' pins have moved, which moved port paths by up to 5 ps (route-i2) and is no loss of
-# the swap's.
-set_input_delay {*}$::core_outside -max $::east_input_max -add_delay [get_ports $ready_ports]
+# Check that neither setup nor hold lost ground, with the ports timed from the same register before and after.
+# The ready ports lose their margin without reading the constraints again, and the offset is not taken anew:
+# the clock arrivals that the swapped flops' pins have moved pick other registers, which moved port paths by up
+# to 5 ps (route-i2) and 2.6 ps (route-j3), and that is no loss of the swap's.
+set_port_max_delays $port_offset {}
 set setup_after [worst_slack -max -corner $setup_corner]
 set hold_after [worst_slack -min -corner $hold_corner]
 report_slack vtswap
