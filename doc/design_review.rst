@@ -13,7 +13,8 @@ led to a change of the design; the others were already prevented and now have
 a directed run. Items R20 to R24 come from a review of the signed-off frozen
 design (the README, the run records, the constraints, the floorplan script,
 the sign-off configuration and the layout picture) before the kit-update ECO.
-Item R25 comes from a review of release 1.0 for its cell count.
+Item R25 comes from a review of release 1.0 for its cell count, and R26 from
+the kit-update measurement of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +259,23 @@ Item R25 comes from a review of release 1.0 for its cell count.
        placed cells.
      - ``make hold-measure`` (``hold-h6``); runs ``route-i1`` to
        ``route-i3``, ``slack-i1``, ``slack-i2`` (*Hold recovery*)
+   * - R26
+     - Release 1.1 kept +15.3 ps from ``ae_ready`` and +18.2 ps from
+       ``pe_ready`` under the kit update with no repair, against +21.7 and
+       +31.3 ps on ``route-h6`` (``measure-i2``). Each ready input reached
+       the write enables of its egress store besides the output register's
+       load enable (747 and 180 path ends), so the repairs held those paths
+       at their aim and no further; and the flow timed the ports from
+       another register than sign-off does, up to 13 ps apart at SS.
+     - Moderate
+     - An RTL change after freeze: each egress store writes every arriving
+       line into the free entry at its write pointer, and only the pointer
+       moves with the ready input, so a line that goes straight to the
+       output leaves a copy that nothing reads; the ports' function is
+       unchanged. The flow and the ECO time the core clock's ports from the
+       register that sign-off picks at SS. ``route-j3`` keeps +26.6 and
+       +42.1 ps under the update.
+     - The bench runs (``tb/`` unchanged) and the equivalence proof of each
+       netlist against the RTL in the whole runs; ``make eco-measure``
+       (``measure-i2``, ``measure-j3``); runs ``route-j1`` to ``route-j3``
+       (*Ready-port margin*)

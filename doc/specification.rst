@@ -613,9 +613,22 @@ enable of the 640 flops of its egress output register, which sit along the
 east edge. The next line of each output register is selected by the store's
 state alone, since while the register loads the store's output is taken
 exactly when it is not empty, so the ready input reaches no data select.
-Every repair and the threshold swap time these two ports with 15 ps more
-input delay than the constraints give, which the kit update needs there
-(see Kit update).
+Each egress store writes every arriving line into the free entry at its
+write pointer, whether the line stays or goes straight to the output, and
+only the pointer moves with the ready input, so the ready input reaches none
+of the store's write enables either: from ``ae_ready`` 59 path ends are
+timed instead of 747, and from ``pe_ready`` 51 instead of 180 (runs
+``measure-i2`` and ``measure-j3``). Every repair and the threshold swap time
+these two ports with 15 ps more input delay than the constraints give, which
+the kit update needs there (see Kit update).
+
+The constraints count port delays from the register whose clock arrives
+nearest the mean. Sign-off picks that register at each corner alone; the
+layout flow, which loads both corners at once, picks one over both, whose
+slow-corner clock came up to 13 ps from the one that sign-off picks. The
+repairs, the threshold swap, the final report and the ECO time the core
+clock's port paths from sign-off's slow-corner register, and the hold
+repairs time the input ports 8 ps earlier, as sign-off does at FF alone.
 
 Clock tree
 ~~~~~~~~~~
@@ -913,6 +926,15 @@ the flow's extraction, and sign-off (``whole-4``) reads +29.3 ps from
 of the design. The other paths fall to -82.2 ps, nearly all through
 the 863 swapped four-input SLVT cells of the control unit, and the ECO repairs
 them.
+
+Release 1.1 (``route-i2``) kept less under the update: +15.3 ps from
+``ae_ready`` and +18.2 ps from ``pe_ready`` (``measure-i2``). Its repairs
+held the ready paths at their 15 ps aim and no further, and each ready input
+still reached the write enables of its egress store, 747 and 180 path ends
+behind the clock gates of 16 and three entries of 640 bits. With the store's
+writes taken off the ready inputs and the port paths timed from sign-off's
+register, ``route-j3`` keeps +26.6 ps from ``ae_ready`` and +42.1 ps from
+``pe_ready`` under the update, with no repair (``measure-j3``).
 
 The nets expected to suffer most are the long M2 to M4 nets without
 repeaters and the high-fanout nets whose load is mostly wire.

@@ -157,8 +157,11 @@ module dma_egress_alternate #(
     wire push         = correct_valid & ~from_correct;
     wire [4:0] count_next = count + {4'd0, push} - {4'd0, from_store};
 
+    // Write every corrected line into the free entry at the write pointer, which moves only for a line that
+    // stays. A line that goes straight to the output leaves a copy that nothing reads, and ae_ready reaches
+    // none of the store's enables.
     always @(posedge gated_clk) begin
-        if (push) begin
+        if (correct_valid) begin
             store_header[write_pointer] <= correct_entry;
             store_data[write_pointer]   <= correct_data;
         end

@@ -54,8 +54,11 @@ module dma_egress_primary (
     wire [1:0] count_next = count + {1'b0, store_push} - {1'b0, from_store};
     wire valid_next  = output_load ? (~store_empty | push) : pe_valid;
 
+    // Write every push into the free entry at the write pointer, which moves only for a line that stays.
+    // A line that goes straight to the output leaves a copy that nothing reads, and pe_ready reaches none
+    // of the store's enables.
     always @(posedge gated_clk) begin
-        if (store_push) begin
+        if (push) begin
             store_header[write_pointer] <= push_entry;
             store_data[write_pointer]   <= push_data;
         end
