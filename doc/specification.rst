@@ -930,11 +930,12 @@ them.
 Release 1.1 (``route-i2``) kept less under the update: +15.3 ps from
 ``ae_ready`` and +18.2 ps from ``pe_ready`` (``measure-i2``). Its repairs
 held the ready paths at their 15 ps aim and no further, and each ready input
-still reached the write enables of its egress store, 747 and 180 path ends
-behind the clock gates of 16 and three entries of 640 bits. With the store's
-writes taken off the ready inputs and the port paths timed from sign-off's
-register, ``route-j3`` keeps +26.6 ps from ``ae_ready`` and +42.1 ps from
-``pe_ready`` under the update, with no repair (``measure-j3``).
+still reached the write enables of its egress store, whose 16 and three
+entries of one line each sit behind their own clock gates: 747 and 180 path
+ends in all. With the store's writes taken off the ready inputs and the
+port paths timed from sign-off's register, ``route-j3`` keeps +26.6 ps from
+``ae_ready`` and +42.1 ps from ``pe_ready`` under the update, with no repair
+(``measure-j3``).
 
 The nets expected to suffer most are the long M2 to M4 nets without
 repeaters and the high-fanout nets whose load is mostly wire.
