@@ -1,0 +1,184 @@
+Ready-port margin
+=================
+
+Release 1.1 keeps less setup slack on the paths from ``ae_ready`` and
+``pe_ready`` under the kit update than release 1.0 did: +15.3 and +18.2 ps
+with every banned cell swapped, the updated RC and no repair
+(``measure-i2``), against +21.7 and +31.3 ps on ``route-h6``
+(``measure-h6``). A path from a port has no slack to borrow, so that margin
+is what the ECO may lose there. This record finds the cause on ``route-i2``
+and records the runs that restore the margin.
+
+Cause on ``route-i2``
+---------------------
+
+Read from the per-end setup slack at SS of ``release-2`` (the sign-off's
+timing table of ``route-i2``), the flow's own timing of ``route-i2``
+(``9_route.spef`` from the flow's ``extract`` stage) and the kit's Liberty
+files.
+
+- The two ports reach many ends. Of the 921 ends whose worst setup path
+  starts at ``ae_ready`` or ``pe_ready``, about 600 clock-gate enables from
+  ``ae_ready`` and 100 from ``pe_ready`` lie between +27 and +60 ps at
+  sign-off, with the worst at +27.4 ps. ``make eco-measure`` counts 747 path
+  ends from ``ae_ready`` and 180 from ``pe_ready``. The output register's
+  load enable, which the specification names as the only load of each ready
+  input, and the store's pointers account for 59 and 51 of them (the count
+  after the change below); the others were the clock gates of the egress
+  stores, whose write enable depended on the ready input, because a line
+  that went straight to the output was not written.
+- Every one of those ends sat at the repair's aim. The flow's repairs and
+  the threshold swap time the ready ports with 15 ps more input delay; at
+  the final report the worst ``ae_ready`` path had +35.3 ps in the flow,
+  that is the 20 ps setup margin and the 15 ps, and the threshold swap had
+  put the last buffers of the distribution tree to RVT up to that aim.
+  ``route-i3`` asked 25 ps instead of 15 ps and the repair stopped further
+  short (*Hold recovery*).
+- The clock-gate enable's setup time at SS spans 37 to 117 ps by size and
+  threshold (ICGx4 SLVT about 37 ps, ICGx4 LVT 45 to 50 ps, ICGx8DC RVT
+  108 to 120 ps). The two worst ends were ICGx8DC RVT gates, which the
+  repair after the clock tree had sized up from the synthesized ICGx2 LVT.
+- The flow and sign-off pick different port reference registers. At SS
+  the register that sign-off picked clocks 7.9 ps after the flow's
+  (340.7 ps against 332.9 ps in the flow's timing), which is the whole
+  difference between the flow's +35.3 ps and sign-off's +27.4 ps on the
+  worst ``ae_ready`` path. The flow picks over both corners at once;
+  sign-off at each corner alone.
+
+Changes
+-------
+
+- RTL (review row R26): each egress store writes every arriving line into
+  the free entry at its write pointer, and only the pointer moves with the
+  ready input. A line that goes straight to the output leaves a copy that
+  nothing reads: the entry at the write pointer is free whenever a line
+  arrives, and the store was empty then. The ports' function is unchanged,
+  and the bench passes unchanged.
+- Flow: every repair, the threshold swap, the final report and the ECO set
+  the maximum delays of the core clock's ports from the register that
+  sign-off picks at SS (``port_reference_offset``,
+  ``set_port_max_delays``); the ready ports' 15 ps ride on top. The
+  threshold swap keeps one offset through the swap and its end check.
+- The constraints name their port budgets in variables; the values are
+  unchanged.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+     - Decision
+   * - ``route-j1``
+     - Port delays raised by the reference offset where it was positive,
+       the RTL unchanged
+     - The repair after global routing ended 5.5 ps short on ``ae_ready``
+       (``route-i2``: 0.2 ps), and the worst ``ae_ready`` path came out at
+       +22.4 ps in the flow's own view, against +35.3 ps on ``route-i2``;
+       the threshold swap stopped at its own check
+     - Not kept: the repair stops short when it is asked for more on this
+       many ends
+   * - ``route-j2``
+     - As ``route-j1``, with the store's writes taken off the ready inputs
+     - 59 and 51 path ends from the ready ports; under the update +33.4
+       and +42.4 ps (from +40.3 and +48.2 ps)
+     - Not kept: a negative offset (-12.8 ps at the final report) was left
+       out, so the repairs timed the ports up to 13 ps worse than sign-off
+   * - ``route-j3``
+     - As ``route-j2``, with the port delays set from sign-off's register
+       in both directions, and the threshold swap keeping one offset
+     - Finished layout, below
+     - The candidate frozen database of release 1.2
+
+Two earlier attempts at ``route-j3`` stopped at the threshold swap's own
+check. The first restored the constraints' port delays for the check, which
+time the ports up to 13 ps worse than sign-off; the second took the offset
+anew after the swap, and the register that sign-off would pick had moved,
+which moved the port paths by 2.6 ps. The swap now keeps the offset that it
+started with.
+
+The offset between the two picks moved from stage to stage on
+``route-j3``: -0.3 ps after the clock tree, +2.2 ps after global routing,
+-1.3 ps after detailed routing and -10.4 ps at the threshold swap. The
+register that sign-off picks is the one whose clock is nearest the mean
+halfway between early and late, and its late arrival, from which the port
+paths count, can differ by a few ps from its neighbours'; sign-off's own
+pick can move the same way between layouts.
+
+``route-j3``
+------------
+
+``make finish gds`` at commit 40ef3d5: DEF MD5
+2753c5da77e4ab39451a828c80f46f04, rebuilt bit for bit from a second full run
+after the flow's procedures were renamed. Synthesis gives 69,228 cells
+(release 1.1: 69,379).
+
+``slack-j3`` is ``signoff run signoff/seginus_dma.toml --only slack -j 4``
+on it: PASS, 36 of 36 items, in 715 s.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 715 s
+   figures: period_ns=0.888 setup_slack_ns=0.022144 hold_slack_ns=0.003806
+   setup/func/SS worst: u_replay.read_bank to u_alternate.gen_lane[1].u_decode.syndrome[1]
+   ae_ready, worst end: u_alternate.read_pointer[2] D   +39.0 ps (release 1.1: +27.4 ps)
+   pe_ready, worst end: clockgate$_215 ENA              +56.1 ps (release 1.1: +31.4 ps)
+
+``measure-j3`` is ``make eco-measure`` on it:
+
+.. code-block:: text
+
+   port      stock_worst  updated_worst  delta   endpoints  updated_violating
+   ae_ready  38.34        26.58          -11.76  59         0
+   pe_ready  56.32        42.13          -14.19  51         0
+
+Under the update the ready ports keep +26.6 and +42.1 ps with no repair,
+above the +21.7 and +31.3 ps of ``route-h6``. The measurement reads the
+port delays from the flow's pick of the reference register, as
+``measure-h6`` and ``measure-i2`` did, so its figures compare with theirs;
+the delta includes the pick's move between the two kits. The rest of the
+design falls to -51.1 ps under the update with no repair (``measure-i2``:
+-91.3 ps), which the ECO repairs.
+
+Cell counts of ``route-j3`` against ``route-i2``, by instance name in the
+final DEF, and hold cells by class from ``make hold-breakdown``:
+
+.. code-block:: text
+
+   cells                                  route-i2   route-j3
+   synthesized cells kept                   68,726     68,509
+   SRAMs                                        20         20
+   hold delay cells and buffers              4,475      3,273
+     scan inputs (shift)                     2,584      1,523
+     functional flops                        1,177      1,119
+     SRAM inputs                               411        389
+     other logic pins                          303        242
+   setup repair buffers and rebuilt gates    6,702      6,024
+   port buffers (in, out)               731, 1,336 719, 1,336
+   clock tree and SRAM clock buffers           677        623
+   slew repair buffers                         132        148
+   total with the SRAMs                     82,799     80,652
+   placed standard cells                    82,779     80,632
+
+Twelve fewer input ports got a port buffer at the clock-tree stage because
+they already drove a single buffer from the placement's repair (42 ports
+against 30); every input port still drives one buffer.
+
+The flow's final report, which now times the ports as sign-off does, reads
+setup +18.5 ps and hold +3.7 ps; the global route has no overflow and the
+router left no violation. Hold after placement with ideal clocks reads
+-9.3 ps (``flow_hold_place``, pending as before).
+
+``eco-j3``
+----------
+
+``make eco`` and ``make eco-checks`` on ``route-j3``: 883 banned instances
+swapped, 20 cells added, 1,705 resized (883 of them banned) and none moved,
+in four rounds; the flow's view after routing reads setup +9.2 ps and hold
++6.0 ps, with no router or antenna violation. No banned master is left among
+617,437 instances, and macros, supply wires, vias and pins equal the frozen
+database's. ``eco-i2`` needed 1,498 added cells and 5,860 resized on
+``route-i2``, whose paths fell to -91.3 ps under the update.
