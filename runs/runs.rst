@@ -474,13 +474,73 @@ the core.
      - 0
      - 82,779, 84,277
      - as above
+   * - ``route-j1``
+     - b2b6e30 with the port delays raised by a positive reference offset
+     - Stopped at the threshold swap's own check
+     - +22.4 (routed, flow)
+     - n/a
+     - +1.6
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - ``route-j2``
+     - as ``route-j1``, with the egress stores' writes taken off the ready inputs
+     - Finished layout
+     - +21.0 (flow)
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - n/a
+     - 31,278 um², 65%
+   * - ``route-j3``
+     - 40ef3d5
+     - Finished layout: the candidate frozen database of release 1.2
+     - +18.5
+     - 0
+     - +3.7
+     - 1,849
+     - 0
+     - 80,632
+     - 31,281 um², 65%
+   * - ``slack-j3``
+     - 40ef3d5
+     - Sign-off ``--only slack`` on ``route-j3``: PASS
+     - +22.1
+     - 0
+     - +3.8
+     - n/a
+     - not run
+     - 80,632
+     - as ``route-j3``
+   * - ``measure-j3``
+     - 40ef3d5
+     - ``route-j3`` under the updated kit, no repair (``make eco-measure``)
+     - ready ports +26.6, +42.1
+     - n/a
+     - +5.7 (flow)
+     - n/a
+     - n/a
+     - 80,632
+     - n/a
+   * - ``eco-j3``
+     - 40ef3d5, on ``route-j3`` under the updated kit
+     - ECO: swaps, repair, routing of changed nets, fill, GDS
+     - +9.2
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 80,652
+     - 31,285 um², 65%
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-5`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-2``. It is written by
