@@ -474,6 +474,16 @@ the core.
      - 0
      - 82,779, 84,277
      - as above
+   * - ``signoff-2``
+     - e8a7d12, clean clone
+     - ``make signoff`` with an empty HOME: SIGNOFF PASS on both levels, own checks of both passing; both DEFs rebuilt bit for bit
+     - +18.3, +10.7
+     - 0
+     - +2.3, +2.5
+     - n/a
+     - 0 (routing check), drc passes
+     - 82,779, 84,277
+     - as ``whole-5``, ``whole-eco-2``
    * - ``route-j1``
      - b2b6e30 with the port delays raised by a positive reference offset
      - Stopped at the threshold swap's own check
@@ -540,7 +550,7 @@ Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-5`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-2``. It is written by
