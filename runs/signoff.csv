@@ -5,19 +5,19 @@ seginus_dma,bench_idle_start_ns,222
 seginus_dma,bench_lines_per_kcycle,1000
 seginus_dma,bench_workload_end_ns,6406
 seginus_dma,bench_workload_start_ns,577
-seginus_dma,cell_area_um2,15761.9
+seginus_dma,cell_area_um2,15592.2
 seginus_dma,core_area_um2,48488.4
 seginus_dma,die_area_um2,50426
 seginus_dma,excepted_endpoints,1804
 seginus_dma,exceptions,12
-seginus_dma,hold_slack_ns,0.002264
+seginus_dma,hold_slack_ns,0.003806
 seginus_dma,max_delays_ns,21.776
 seginus_dma,period_ns,0.888
-seginus_dma,power_mw,158.81
-seginus_dma,setup_slack_ns,0.018332
-seginus_dma,synth_cells,69359
+seginus_dma,power_mw,159.639
+seginus_dma,setup_slack_ns,0.022144
+seginus_dma,synth_cells,69208
 seginus_dma,timed_endpoints,115276
-seginus_dma,wire_length_um,1.08616e+06
+seginus_dma,wire_length_um,1.07374e+06
 seginus_dma_eco,bench_failover_cycles,11
 seginus_dma_eco,bench_idle_end_ns,2886
 seginus_dma_eco,bench_idle_start_ns,222
