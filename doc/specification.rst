@@ -480,21 +480,23 @@ Routed size
 ~~~~~~~~~~~
 
 The routed frozen design of release 1.1 (``route-i2``) holds 82,779 placed
-cells, not the 80,000 of the plan. The plan's 16,000 cells for trees, repair
-and hold buffers come to about 14,000.
+cells, and that of release 1.2 (``route-j3``) 80,632, not the 80,000 of the
+plan. The plan's 16,000 cells for trees, repair and hold buffers come to
+about 14,000 in release 1.1 and 12,100 in release 1.2. Synthesis gave 69,379
+cells for releases 1.0 and 1.1 and 69,228 for release 1.2.
 
-=============================================== ============ ============
-Cells                                           ``route-h6`` ``route-i2``
-=============================================== ============ ============
-Synthesized cells kept (of 69,379)              68,726       68,726
-SRAMs                                           20           20
-Hold delay cells and buffers                    10,721       4,475
-Setup repair buffers and rebuilt gates          6,774        6,702
-Port buffers                                    2,067        2,067
-Clock tree and SRAM clock buffers               677          677
-Slew repair buffers                             122          132
-Total                                           89,107       82,799
-=============================================== ============ ============
+=============================================== ============ ============ ============
+Cells                                           ``route-h6`` ``route-i2`` ``route-j3``
+=============================================== ============ ============ ============
+Synthesized cells kept                          68,726       68,726       68,509
+SRAMs                                           20           20           20
+Hold delay cells and buffers                    10,721       4,475        3,273
+Setup repair buffers and rebuilt gates          6,774        6,702        6,024
+Port buffers                                    2,067        2,067        2,055
+Clock tree and SRAM clock buffers               677          677          623
+Slew repair buffers                             122          132          148
+Total                                           89,107       82,799       80,652
+=============================================== ============ ============ ============
 
 Release 1.0 (``route-h6``) held 10,721 hold cells, and the planned size was
 corrected to about 89,000 placed cells then. A measurement of that layout
@@ -507,6 +509,14 @@ where it was 10 ps on the estimates. Of the 4,475 hold cells left, 2,584 are
 at scan inputs and 1,177 at functional flops. The planned size of the block
 is therefore corrected to about 83,000 placed cells (82,779 in
 ``route-i2``); the ECO level adds its own 1,498.
+
+Release 1.2 (``route-j3``) holds 80,632 placed cells. Its egress stores no
+longer take their write enables from the ready inputs (see Port budgets),
+and the repairs build smaller distribution trees from those ports. Its hold
+cells fell from 4,475 to 3,273, most of them at scan inputs (2,584 to
+1,523), with a new placement from the new netlist; the cause of that fall
+was not traced. Its ECO adds only 20 cells. The planned size is about
+81,000 placed cells.
 
 Floorplan
 ---------

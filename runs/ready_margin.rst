@@ -182,3 +182,38 @@ in four rounds; the flow's view after routing reads setup +9.2 ps and hold
 617,437 instances, and macros, supply wires, vias and pins equal the frozen
 database's. ``eco-i2`` needed 1,498 added cells and 5,860 resized on
 ``route-i2``, whose paths fell to -91.3 ps under the update.
+
+``whole-6``
+-----------
+
+``signoff run signoff/seginus_dma.toml --record -j 8 --out
+build/signoff/whole`` on ``route-j3`` (commit 5438290, the databases of
+40ef3d5): SIGNOFF PASS, 28 passed, in 54 minutes. It wrote
+``runs/signoff.csv`` for ``seginus_dma``.
+
+.. code-block:: text
+
+   SIGNOFF PASS seginus_dma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS    0.022144 ns, u_replay.read_bank to u_alternate.gen_lane[1].u_decode.syndrome[1]
+   hold/func/FF     0.003806 ns, u_alternate.gen_lane[7].u_decode.data_held[10] to ...syndrome[5] (SI)
+   setup/shift/SS   7.1544 ns, haddr[8] to u_regs.hrdata[27]
+   drop/VDD         1.7462 % (at most 3), 11 mV at macro_clkbuf_110342
+   drop/VSS         1.9354 % (at most 3), 12.2 mV at _073313_
+   mutants          29 of 30 caught, 20 of 20 in control
+   power_mw=159.64 (standard cells 29.11, SRAMs 130.53) cell_area_um2=15592 synth_cells=69208
+
+The own checks (``make own-checks`` with ``whole-6``'s parasitics): scan
+shift through 16 of 16 chains, no unknown control output after reset on the
+RTL and the routed netlist, SLVT 3.3% (2,647 of 80,632 cells), idle power
+6.65% of full load (1.920 of 28.875 mW; full-load leakage 0.569 mW against
+0.598 mW on ``route-i2``), and skew at port registers 19.3 ps for ``clk``
+(insertion delay 282.8 to 321.4 ps, mean of all registers 302.1 ps) and
+6.9 ps for ``hclk`` (165.1 to 176.1 ps, mean 169.3 ps).
+
+Against release 1.1 (``whole-5``): setup +18.3 to +22.1 ps, hold +2.3 to
++3.8 ps, VDD drop 1.78 to 1.75%, VSS drop 1.71 to 1.94%, power 158.81 to
+159.64 mW (standard cells 28.34 to 29.11 mW), cell area 15,762 to
+15,592 um². The standard cells' full-load power rose by 0.8 mW although
+their area fell: a line that goes straight to an egress output now also
+writes a store entry. The VSS drop's worst point moved to a logic cell in the
+middle band, still under the 3% limit.

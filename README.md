@@ -15,93 +15,96 @@ update by ECO.
 
 ![Floorplan of the routed frozen design](doc/images/layout.png)
 
-*Routed frozen design of run `route-i2`, drawn by `make layout-picture`:
+*Routed frozen design of run `route-j3`, drawn by `make layout-picture`:
 the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: release 1.1, made from commit e8a7d12.** Both levels give
-SIGNOFF PASS in whole sign-off runs with `--record` (`whole-5` for
-`seginus_dma`, `whole-eco-2` for `seginus_dma_eco`) and with `--release`
-(`release-2`, `release-eco-2`), and the own checks of both levels pass.
-A dry run of `.ci/run` in a clean clone of commit 9a9a339 (docs only
-against e8a7d12) rebuilt both databases bit for bit. One `make signoff` from a clean
-checkout of the release commit is still to run. Nothing of the
-specification is open; open are that run, the ready ports' margin asked of
-this release, and one flow check in `signoff/pending` (below).
+**Status: release 1.1 is made from commit e8a7d12 and signed off in full;
+main holds release 1.2, not yet released.** Release 1.1 gives SIGNOFF PASS
+on both levels with `--record` (`whole-5`, `whole-eco-2`), with `--release`
+(`release-2`, `release-eco-2`) and in one `make signoff` from a clean clone
+of e8a7d12 with an empty HOME (`signoff-2`), and the own checks of both
+levels pass. It does not keep the ready ports' margin under the kit update
+that release 1.0 kept. Release 1.2 restores it: on main, both levels give
+SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`) and the own checks
+of both pass; its release runs and its `make signoff` from a clean checkout
+are still to run. Nothing of the specification is open; open are those runs
+and one flow check in `signoff/pending` (below).
 
-Figures come from the runs named in each row: `route-i2` and `whole-5` for
-the frozen level (commit 25b9e70), `eco-i2` and `whole-eco-2` for the ECO
-level (commit 62c1e70), and the own checks on each with the parasitics of
-its whole run. Both commits build the same databases as the release commit.
-The run records are in `runs/`: *Hold recovery* (release 1.1), *Closure of
-the frozen design*, *Kit-update ECO*, *Power figures*, *Release 1.0*,
-*Release 1.1* and the run table *Runs*.
+Figures come from the runs named in each row: `route-j3` and `whole-6` for
+the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
+commit 40ef3d5 (the sign-off runs at e5a4f3e and later commits, which change
+only records), and the own checks on each with the parasitics of its whole
+run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
+*Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
+*Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
 
 ## Targets against results
 
 | Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) |
 |---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +18.3 ps (`whole-5`) | +10.7 ps (`whole-eco-2`) |
-| Hold at FF, both modes | WNS >= 0 | +2.3 ps (`whole-5`) | +2.5 ps (`whole-eco-2`) |
-| Banned cells of the kit update | none in the ECO | 745 (not banned on this kit) | 0 (`make eco-checks`) |
-| Skew at port registers | 5% of the period | `clk` 21.6 ps, `hclk` 3.4 ps (own check) | `clk` 23.2 ps, `hclk` 4.0 ps (own check) |
-| Insertion delay at port registers, SS | reported | `clk` 294.4 to 335.7 ps, `hclk` 161.8 to 167.8 ps | `clk` 300.6 to 345.6 ps, `hclk` 165.0 to 171.5 ps |
-| SLVT share | at most 32% of cells | 3.2% | 6.2% |
-| Static IR drop per rail | at most 3% | VDD 1.78%, VSS 1.71% (`whole-5`) | VDD 1.79%, VSS 1.72% (`whole-eco-2`) |
-| Idle standard-cell power | at most 15% of full load | 6.81% (1.914 of 28.119 mW) | 7.56% (2.221 of 29.371 mW) |
-| Power, full load, sign-off | reported | 158.81 mW: 28.34 mW of standard cells, 130.47 mW of SRAMs (estimate) | 160.26 mW: 29.60 mW of standard cells, 130.65 mW of SRAMs (estimate) |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | ECO_SETUP (`whole-eco-3`) |
+| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | ECO_HOLD (`whole-eco-3`) |
+| Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +26.6 ps, `pe_ready` +42.1 ps (`measure-j3`) | n/a (the ECO repairs them) |
+| Banned cells of the kit update | none in the ECO | 883 (not banned on this kit) | 0 (`make eco-checks`) |
+| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | ECO_SKEW (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | ECO_INSERTION |
+| SLVT share | at most 32% of cells | 3.3% | ECO_SLVT |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | ECO_IR (`whole-eco-3`) |
+| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | ECO_IDLE |
+| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | ECO_POWER |
 | Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function |
 | Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same |
-| Size | about 80,000 placed cells (ceiling 160,000) | 82,779 placed (corrected plan: about 83,000) | 84,277 placed: 1,498 added by the ECO |
+| Size | about 80,000 placed cells (ceiling 160,000) | 80,632 placed (corrected plan: about 81,000) | 80,652 placed: 20 added by the ECO |
 | Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) |
 | Router violations | none | 0 | 0 |
 | Coverage | 90% of lines and branches | 100%, 100% | the same bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-5`) | 29 of 30, 20 of 20 (`whole-eco-2`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | ECO_MUTANTS (`whole-eco-3`) |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
-(*Power figures*). The own check's power analysis runs in the layout tool
-since release 1.1 (`tools/README.rst`).
+(*Power figures*). The ready ports' margin is the one figure that no check
+of sign-off judges: `make eco-measure` times the frozen database under the
+updated kit with every banned instance swapped and no repair.
 
-## Release 1.1
+## Release 1.2 (on main, not yet released)
 
-Made from commit e8a7d12; the release record is *Release 1.1* in
-`runs/`. It delivers the same parts as release 1.0 (below), rebuilt on a
-frozen database with fewer hold cells.
+What changed against release 1.1, and what it gained (*Ready-port margin*):
 
-What changed against release 1.0, and what it gained (*Hold recovery*):
+- RTL, after freeze (review row R26): each egress store writes every
+  arriving line into the free entry at its write pointer, and only the
+  pointer moves with the ready input. The ready inputs had reached the
+  stores' write enables behind their clock gates, 747 path ends from
+  `ae_ready` and 180 from `pe_ready`, and the repairs held them at their aim
+  and no further; now 59 and 51 ends remain. The ports' function is
+  unchanged, and the bench, which is locked, passes unchanged. A line that
+  goes straight to the output now also writes a store entry that nothing
+  reads, which adds about 0.8 mW to the standard cells' full-load power
+  (29.11 against 28.34 mW at sign-off).
+- Flow and ECO: every repair, the threshold swap, the final report and the
+  ECO time the core clock's port paths from the register that sign-off picks
+  at SS. The flow, which loads both corners, had picked a register whose
+  slow-corner clock lay up to 13 ps from it. The threshold swap now restores
+  the port delays in place of adding to them.
+- Under the kit update with no repair, the ready ports keep +26.6 and
+  +42.1 ps (`measure-j3`), against +15.3 and +18.2 ps in release 1.1 and
+  +21.7 and +31.3 ps in release 1.0.
+- Placed cells fell from 82,779 to 80,632 and hold cells from 4,475 to
+  3,273; standard-cell area from 15,762 to 15,592 um². Setup at sign-off is
+  +22.1 ps (+18.3 ps), hold +3.8 ps (+2.3 ps).
+- The ECO needs less: 883 banned instances swapped, 20 cells added and
+  1,705 resized (883 of them banned), against 1,498 added and 5,860 resized
+  in release 1.1, as the rest of the design falls to -51.1 ps under the
+  update with no repair instead of -91.3 ps.
 
-- Every hold repair of the frozen flow pads only the ends under its margin.
-  The margin on the routed design is 6 ps, from an end-by-end correlation of
-  the flow's extraction with sign-off's parasitics; the estimates before
-  routing take 5 ps, and the SRAM inputs keep 20 and 10 ps more. The hold
-  repairs time the core's input ports as sign-off times them at FF alone.
-  Hold cells fell from 10,721 to 4,475 and placed cells from 89,087 to
-  82,779 (-7.1%); standard-cell area fell from 16,098 to 15,762 um², and
-  full-load leakage of the standard cells from 0.630 to 0.598 mW. Hold at
-  sign-off is now +2.3 ps where it was +9.0 ps.
-- The threshold swap and the flow's final report time the routed layout
-  with the parasitics of sign-off's extractor (new stage `extract`), after
-  a path that the flow's own extraction put at +24.3 ps came out at
-  -3.0 ps at sign-off.
-- The ECO repairs hold on the same routed margin, on the new frozen
-  database: 1,498 cells added, 5,860 resized, 66 moved, against 1,556,
-  5,839 and 31 in release 1.0.
-- The kit-update measurement on the new frozen database leaves the ready
-  ports at +15.3 (`ae_ready`) and +18.2 ps (`pe_ready`) with no repair,
-  where `route-h6` kept +21.7 and +31.3 ps (below, open).
-- `make hold-measure` traces every repair of the frozen flow and compares
-  hold end by end between the flow's views and sign-off's parasitics.
-- The idle-power analysis runs in the layout tool; the Makefile calls the
-  equivalence proof by its neutral target name.
+Release 1.1 stays rebuildable: check out commit e8a7d12 and run
+`make signoff`; release 1.0 likewise from commit a333044. Their figures and
+runs are in *Release 1.1*, *Hold recovery*, *Release 1.0* and *Closure of
+the frozen design*.
 
-Release 1.0 stays rebuildable: check out commit a333044 and run
-`make signoff` (or `make finish gds eco views`); its figures and runs are in
-*Release 1.0* and *Closure of the frozen design*.
-
-The release delivers, for one block used eight times:
+Each release delivers, for one block used eight times:
 
 - the RTL (`rtl/`, top `seginus_dma`, `WINDOWS` = 3) and its self-checking
   bench with the reference model (`tb/`, unchanged since release 1.0);
@@ -122,38 +125,29 @@ The release delivers, for one block used eight times:
 
 Closed:
 
-- The frozen design `seginus_dma` of release 1.1: SIGNOFF PASS with
-  `--record` (`whole-5`) and with `--release` (`release-2`); own checks
-  passing on it (scan shift 16 of 16 chains, four-state reset, SLVT share,
-  idle power, port-register skew).
+- Release 1.1 (e8a7d12): SIGNOFF PASS on both levels with `--record`, with
+  `--release` and in `make signoff` from a clean clone with an empty HOME
+  (`signoff-2`, 134 minutes, both DEFs rebuilt bit for bit); the own checks
+  of both levels pass in each.
+- The frozen design `seginus_dma` on main: SIGNOFF PASS with `--record`
+  (`whole-6`); own checks passing on it (scan shift 16 of 16 chains,
+  four-state reset, SLVT share, idle power, port-register skew).
 - The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
-  (`whole-eco-2`) and with `--release` (`release-eco-2`); its own checks
-  passing (no banned instance; macros and supply wiring as frozen; the
-  frozen level's own checks on its database).
-- The hold recovery: 58% fewer hold cells, measured and recorded in
-  *Hold recovery*, with review row R25.
-- CI: both levels' layouts, the ECO's equivalence proof and early sign-off
-  (28 minutes from a clean clone with an empty HOME, beside a whole sign-off
-  run, at commits 3e2356e and 9a9a339; the second rebuilt both DEFs bit for
-  bit as `route-i2` and `eco-i2`).
+  (`whole-eco-3`); its own checks passing (no banned instance; macros and
+  supply wiring as frozen; the frozen level's own checks on its database).
+- The ready ports' margin under the kit update, restored above release
+  1.0's (`measure-j3`), with review row R26.
+- CI: both levels' layouts, the equivalence proofs and early sign-off from a
+  clean clone with an empty HOME (release 1.1: 28 minutes, `ci-2`).
 
 Open:
 
-- `make signoff` from a clean checkout of the release commit with an empty
-  HOME has not run for release 1.1; release 1.0's (`signoff-1`) passed. It
-  takes about two and a quarter hours after a whole rebuild.
-- The ready ports' margin for the kit update is smaller than on
-  `route-h6`: with every banned cell swapped and the updated RC and no
-  repair, `ae_ready` keeps +15.3 ps and `pe_ready` +18.2 ps (`measure-i2`),
-  against +21.7 and +31.3 ps on `route-h6`. Both stay above zero, so the
-  ECO needs no slack that a port path cannot give, and sign-off of the ECO
-  level passes; but the margin asked of this release was not kept. Asking
-  the repairs for 25 ps more instead of 15 on those ports (`route-i3`) made
-  the setup repair stop further short, and was not kept.
+- Release 1.2's release runs (`--release`) of both levels, and its
+  `make signoff` from a clean checkout of its release commit. RELEASE_RUN_NOTE
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
-  placement reads -9.4 ps with ideal clocks (runs `route-h6` and `route-i2`,
-  whose placement is the same). Hold is repaired after the clock tree, and
-  sign-off passes hold on both levels; the row is not a sign-off item.
+  placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
+  after the clock tree, and sign-off passes hold on both levels; the row is
+  not a sign-off item.
 
 Weaknesses, listed and not hidden:
 
@@ -162,17 +156,27 @@ Weaknesses, listed and not hidden:
   review*, R22).
 - SRAM power is an estimate on a typical-only model, and sign-off's total
   counts the SRAMs twice (*Power figures*).
-- Hold at sign-off is +2.3 ps on the frozen level: the routed margin covers
+- Hold at sign-off is +3.8 ps on the frozen level: the routed margin covers
   the measured difference between the flow's extraction and sign-off's
   parasitics at the ends near it (up to 3 ps under 20 ps of slack, 6 ps
   under 30 ps), with little more in hand. A later change of the extraction
   or of the repairs needs the correlation measured again (`make
   hold-measure`).
-- The port delays count from a register that the constraints pick by its
-  clock arrival, and the flow, with both corners loaded, picks another one
-  than sign-off does at each corner; its port paths then move by several ps
-  each time the constraints are read (*Hold recovery*). The flow allows for
-  it at hold with 8 ps at the input ports; at setup it is not allowed for.
+- The register from which the port delays count is the one whose clock
+  lies nearest the mean, and a small change of the layout can pick another
+  whose late arrival differs by a few ps (2.6 ps in one run of
+  *Ready-port margin*). The flow now times the ports from sign-off's pick at
+  SS, and at FF the hold repairs allow 8 ps; the margins of the ports are
+  what covers the rest.
+- `make eco-measure` still reads the port delays from the flow's own pick,
+  so that its figures compare with those of releases 1.0 and 1.1; its
+  stock-to-updated deltas include the pick's move between the two kits.
+- The change of the egress stores has no test of its own: the bench, which
+  the lock holds, checks the egress streams against the reference model
+  with the store filling and draining, and passes, and the equivalence proof
+  ties each netlist to the RTL. A directed run that fills the alternate store
+  while lines also pass straight through would cover the new write for a
+  later bench.
 
 ## Building and testing
 
