@@ -24,16 +24,16 @@ seginus_dma_eco,bench_idle_start_ns,222
 seginus_dma_eco,bench_lines_per_kcycle,1000
 seginus_dma_eco,bench_workload_end_ns,6406
 seginus_dma_eco,bench_workload_start_ns,577
-seginus_dma_eco,cell_area_um2,15905.9
+seginus_dma_eco,cell_area_um2,15596.8
 seginus_dma_eco,core_area_um2,48488.4
 seginus_dma_eco,die_area_um2,50426
 seginus_dma_eco,excepted_endpoints,1804
 seginus_dma_eco,exceptions,12
-seginus_dma_eco,hold_slack_ns,0.002492
+seginus_dma_eco,hold_slack_ns,0.003806
 seginus_dma_eco,max_delays_ns,21.776
 seginus_dma_eco,period_ns,0.888
-seginus_dma_eco,power_mw,160.255
-seginus_dma_eco,setup_slack_ns,0.010708
-seginus_dma_eco,synth_cells,69359
+seginus_dma_eco,power_mw,160.431
+seginus_dma_eco,setup_slack_ns,0.015367
+seginus_dma_eco,synth_cells,69208
 seginus_dma_eco,timed_endpoints,115276
-seginus_dma_eco,wire_length_um,1.09219e+06
+seginus_dma_eco,wire_length_um,1.07419e+06
