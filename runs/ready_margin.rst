@@ -187,7 +187,7 @@ database's. ``eco-i2`` needed 1,498 added cells and 5,860 resized on
 -----------
 
 ``signoff run signoff/seginus_dma.toml --record -j 8 --out
-build/signoff/whole`` on ``route-j3`` (commit 5438290, the databases of
+build/signoff/whole`` on ``route-j3`` (commit 1cce94e, the databases of
 40ef3d5): SIGNOFF PASS, 28 passed, in 54 minutes. It wrote
 ``runs/signoff.csv`` for ``seginus_dma``.
 
@@ -217,3 +217,35 @@ Against release 1.1 (``whole-5``): setup +18.3 to +22.1 ps, hold +2.3 to
 their area fell: a line that goes straight to an egress output now also
 writes a store entry. The VSS drop's worst point moved to a logic cell in the
 middle band, still under the 3% limit.
+
+``whole-eco-3``
+---------------
+
+``signoff run signoff/seginus_dma_eco.toml --record -j 8 --out
+build/signoff/whole_eco`` on ``eco-j3`` (commit e5a4f3e): SIGNOFF PASS, 29
+passed, in 54 minutes. It wrote ``runs/signoff.csv`` for
+``seginus_dma_eco``.
+
+.. code-block:: text
+
+   SIGNOFF PASS seginus_dma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen           ports, pins, pin_order, outline, logic, clock_tree: 0 changes each
+   setup/func/SS    0.015367 ns, u_ctrl.u_tracker.g_window[0].u_window.epoch[2] to g_window[1].u_window.watermark[1]
+   hold/func/FF     0.003806 ns, u_alternate.gen_lane[7].u_decode.data_held[57] to ...syndrome[7] (SI)
+   setup/shift/SS   7.1449 ns, haddr[8] to u_regs.hrdata[27]
+   drop/VDD         1.7578 % (at most 3);  drop/VSS 2.0198 % (at most 3)
+   mutants          29 of 30 caught, 20 of 20 in control
+   power_mw=160.43 (standard cells 29.72, SRAMs 130.72) cell_area_um2=15597
+
+The ECO's own checks (``make eco-checks``, ``make eco-own-checks`` with
+``whole-eco-3``'s parasitics): no banned master among 617,437 instances;
+macros, supply wires, vias and pins equal to the frozen database's; scan
+shift through 16 of 16 chains; no unknown control output after reset; SLVT
+2.4% (1,918 of 80,652 cells); idle power 6.38% of full load (1.880 of
+29.486 mW); skew at port registers 21.3 ps for ``clk`` (insertion delay
+288.5 to 329.4 ps, mean of all registers 308.1 ps) and 7.3 ps for ``hclk``
+(168.1 to 179.7 ps, mean 172.3 ps).
+
+Against release 1.1 (``whole-eco-2``): setup +10.7 to +15.4 ps, hold +2.5 to
++3.8 ps, VDD drop 1.79 to 1.76%, VSS drop 1.72 to 2.02%, power 160.26 to
+160.43 mW, cell area 15,906 to 15,597 um², SLVT 6.2 to 2.4%.

@@ -34,8 +34,8 @@ and one flow check in `signoff/pending` (below).
 
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
-commit 40ef3d5 (the sign-off runs at e5a4f3e and later commits, which change
-only records), and the own checks on each with the parasitics of its whole
+commit 40ef3d5 (`whole-6` ran at 1cce94e and `whole-eco-3` at e5a4f3e,
+which add only records to it), and the own checks on each with the parasitics of its whole
 run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
 *Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
 *Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
@@ -44,16 +44,16 @@ run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
 
 | Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) |
 |---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | ECO_SETUP (`whole-eco-3`) |
-| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | ECO_HOLD (`whole-eco-3`) |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | +15.4 ps (`whole-eco-3`) |
+| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | +3.8 ps (`whole-eco-3`) |
 | Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +26.6 ps, `pe_ready` +42.1 ps (`measure-j3`) | n/a (the ECO repairs them) |
 | Banned cells of the kit update | none in the ECO | 883 (not banned on this kit) | 0 (`make eco-checks`) |
-| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | ECO_SKEW (own check) |
-| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | ECO_INSERTION |
-| SLVT share | at most 32% of cells | 3.3% | ECO_SLVT |
-| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | ECO_IR (`whole-eco-3`) |
-| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | ECO_IDLE |
-| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | ECO_POWER |
+| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | `clk` 21.3 ps, `hclk` 7.3 ps (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | `clk` 288.5 to 329.4 ps, `hclk` 168.1 to 179.7 ps |
+| SLVT share | at most 32% of cells | 3.3% | 2.4% |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | VDD 1.76%, VSS 2.02% (`whole-eco-3`) |
+| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | 6.38% (1.880 of 29.486 mW) |
+| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.43 mW: 29.72 mW of standard cells, 130.72 mW of SRAMs (estimate) |
 | Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function |
 | Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same |
@@ -61,7 +61,7 @@ run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
 | Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) |
 | Router violations | none | 0 | 0 |
 | Coverage | 90% of lines and branches | 100%, 100% | the same bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | ECO_MUTANTS (`whole-eco-3`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | 29 of 30, 20 of 20 (`whole-eco-3`) |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
@@ -143,7 +143,7 @@ Closed:
 Open:
 
 - Release 1.2's release runs (`--release`) of both levels, and its
-  `make signoff` from a clean checkout of its release commit. RELEASE_RUN_NOTE
+  `make signoff` from a clean checkout of its release commit. They take about an hour for each release run and two and a quarter hours for `make signoff` after a rebuild.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
   placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
   after the clock tree, and sign-off passes hold on both levels; the row is
