@@ -14,7 +14,7 @@ Block view
 ----------
 
 The block is a rectangle of 197.424 x 255.420 um in both databases (run
-``route-i2``, release 1.1). ``make views`` writes the hand-off views of each level into
+``route-j3``, release 1.2 on main). ``make views`` writes the hand-off views of each level into
 ``build/seginus_dma/views`` and ``build/seginus_dma_eco/views``: the GDS, the
 abstract (LEF), the netlist, the parasitics (SPEF) and a timing model
 (Liberty) for SS and for FF, the constraints of both modes, and the pin order
@@ -67,24 +67,24 @@ own port-register check at SS with each level's sign-off parasitics.
      - Skew at port registers
    * - ``clk``
      - ``seginus_dma``
-     - 294.4 to 335.7 ps
-     - 315.9 ps
-     - 21.6 ps
+     - 282.8 to 321.4 ps
+     - 302.1 ps
+     - 19.3 ps
    * - ``hclk``
      - ``seginus_dma``
-     - 161.8 to 167.8 ps
-     - 164.3 ps
-     - 3.4 ps
+     - 165.1 to 176.1 ps
+     - 169.3 ps
+     - 6.9 ps
    * - ``clk``
      - ``seginus_dma_eco``
-     - 300.6 to 345.6 ps
-     - 322.4 ps
-     - 23.2 ps
+     - 288.5 to 329.4 ps
+     - 308.1 ps
+     - 21.3 ps
    * - ``hclk``
      - ``seginus_dma_eco``
-     - 165.0 to 171.5 ps
-     - 167.5 ps
-     - 4.0 ps
+     - 168.1 to 179.7 ps
+     - 172.3 ps
+     - 7.3 ps
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. The block meets its port budgets against its own clock
@@ -133,15 +133,15 @@ Power
      - With the SRAMs, full load (estimate)
      - With the SRAMs, idle (estimate)
    * - ``seginus_dma``
-     - 28.34 mW (sign-off), 28.119 mW (own check)
-     - 1.914 mW (own check)
-     - 92.3 mW
-     - 4.49 mW
+     - 29.11 mW (sign-off), 28.875 mW (own check)
+     - 1.920 mW (own check)
+     - 93.1 mW
+     - 4.50 mW
    * - ``seginus_dma_eco``
-     - 29.60 mW (sign-off), 29.371 mW (own check)
-     - 2.221 mW (own check)
-     - 93.4 mW
-     - 4.80 mW
+     - 29.72 mW (sign-off), 29.486 mW (own check)
+     - 1.880 mW (own check)
+     - 93.7 mW
+     - 4.46 mW
 
 Full load is the bench's sustained workload (577 to 6406 ns) and idle its run
 with links up, clocks running and no writes, both at SS (0.63 V, 100 C) with
@@ -150,14 +150,14 @@ the level's sign-off parasitics. The SRAMs are counted at the specification's
 64 mW in all. While idle, the SRAM clocks are gated and the chip enables are
 off, so the SRAMs draw only the leakage of the kit's view, 128.9 µW each and
 2.578 mW in all, which the own check reads in the idle run of both levels
-(``whole-5``, ``whole-eco-2``). They rest on a typical-only SRAM model and
-are estimates. Sign-off's own total (158.81 mW for ``seginus_dma``) adds those 64 mW to the
-66.48 mW that the kit's SRAM view already gives, so it counts the SRAMs twice,
+(``whole-6``, ``whole-eco-3``). They rest on a typical-only SRAM model and
+are estimates. Sign-off's own total (159.64 mW for ``seginus_dma``) adds those 64 mW to the
+66.5 mW that the kit's SRAM view already gives, so it counts the SRAMs twice,
 and its IR drop is pessimistic by the same current.
 
 The block's static drop was analyzed with 20 bumps per rail on its M9
 straps, on a 50 um pitch with the VSS bumps half a pitch from the VDD bumps:
-VDD 1.78% and VSS 1.71% on the frozen level, VDD 1.79% and VSS 1.72% on the ECO level.
+VDD 1.75% and VSS 1.94% on the frozen level, VDD 1.76% and VSS 2.02% on the ECO level.
 Place the top's bumps on the same sites (``power`` sources in the sign-off
 configuration), or give the block's drop its share of the 3% limit again for
 other sites.
@@ -168,10 +168,10 @@ What the ECO changed
 The kit update bans SLVT cells of four or more inputs, the two smallest SLVT
 inverters and buffers and the smallest clock gate of every Vt, and raises
 wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO swapped the
-745 banned instances for the same cells in LVT, repaired setup and hold under
-the updated RC, and routed the changed nets again: 1,498 cells added (1,483
-setup buffers, 10 hold cells, 5 slew buffers), 5,860 resized (745 banned,
-5,082 for setup, 33 for slew) and 66 moved by legalization. The outline,
+883 banned instances for the same cells in LVT, repaired setup and hold under
+the updated RC, and routed the changed nets again: 20 cells added (3 setup
+buffers, 6 hold cells, 11 for slew and load limits) and 1,705 resized (883
+banned, 786 for setup, 2 for hold, 34 for limits); none moved. The outline,
 pins, macros, power grid, logic and clock tree are the frozen database's.
 ``make eco`` writes the whole list to
 ``build/seginus_dma_eco/reports/changed_instances.rpt``.
@@ -180,7 +180,7 @@ Not signed off
 --------------
 
 Both levels give SIGNOFF PASS in a whole sign-off run, ``seginus_dma`` in
-``whole-5`` and ``seginus_dma_eco`` in ``whole-eco-2``. These are not signed
+``whole-6`` and ``seginus_dma_eco`` in ``whole-eco-3``. These are not signed
 off:
 
 - The SRAM power and the totals that include it: the kit's SRAM view is
