@@ -35,7 +35,7 @@ and one flow check in `signoff/pending` (below).
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
 commit 40ef3d5 (`whole-6` ran at 1cce94e and `whole-eco-3` at e5a4f3e,
-which add only records to it), and the own checks on each with the parasitics of its whole
+which add only records and the layout picture to it), and the own checks on each with the parasitics of its whole
 run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
 *Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
 *Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
