@@ -249,3 +249,12 @@ shift through 16 of 16 chains; no unknown control output after reset; SLVT
 Against release 1.1 (``whole-eco-2``): setup +10.7 to +15.4 ps, hold +2.5 to
 +3.8 ps, VDD drop 1.79 to 1.76%, VSS drop 1.72 to 2.02%, power 160.26 to
 160.43 mW, cell area 15,906 to 15,597 um², SLVT 6.2 to 2.4%.
+
+``ci-3``
+--------
+
+A dry run of ``.ci/run`` (``make ci``) in a clean clone of commit 306adfb,
+with an empty HOME and an empty build folder, passed in 30 minutes 27
+seconds beside ``release-3``. It rebuilt the frozen DEF bit for bit as
+``route-j3`` (MD5 2753c5da77e4ab39451a828c80f46f04) and the ECO DEF as
+``eco-j3`` (MD5 201dbada22b33bb195fc936e0f64c8e2).

@@ -138,7 +138,9 @@ Closed:
 - The ready ports' margin under the kit update, restored above release
   1.0's (`measure-j3`), with review row R26.
 - CI: both levels' layouts, the equivalence proofs and early sign-off from a
-  clean clone with an empty HOME (release 1.1: 28 minutes, `ci-2`).
+  clean clone with an empty HOME: 30 minutes at commit 306adfb beside a
+  whole sign-off run (`ci-3`), which rebuilt both DEFs bit for bit as
+  `route-j3` (MD5 2753c5da...) and `eco-j3` (MD5 201dbada...).
 
 Open:
 
