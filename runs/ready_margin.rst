@@ -258,3 +258,17 @@ with an empty HOME and an empty build folder, passed in 30 minutes 27
 seconds beside ``release-3``. It rebuilt the frozen DEF bit for bit as
 ``route-j3`` (MD5 2753c5da77e4ab39451a828c80f46f04) and the ECO DEF as
 ``eco-j3`` (MD5 201dbada22b33bb195fc936e0f64c8e2).
+
+``release-3``
+-------------
+
+``signoff run signoff/seginus_dma.toml --release -j 8 --out
+build/signoff/release`` on ``route-j3`` at commit 1d1397d (the later commits
+change only records and documents): SIGNOFF PASS, 29 passed, in 57 minutes,
+with the record check within the figures of ``whole-6``. The release bars
+leave nothing open. The ECO level's release run and one ``make signoff`` from
+a clean checkout of the release commit are still to run for release 1.2.
+
+.. code-block:: text
+
+   SIGNOFF PASS seginus_dma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -27,9 +27,10 @@ on both levels with `--record` (`whole-5`, `whole-eco-2`), with `--release`
 of e8a7d12 with an empty HOME (`signoff-2`), and the own checks of both
 levels pass. It does not keep the ready ports' margin under the kit update
 that release 1.0 kept. Release 1.2 restores it: on main, both levels give
-SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`) and the own checks
-of both pass; its release runs and its `make signoff` from a clean checkout
-are still to run. Nothing of the specification is open; open are those runs
+SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`), the frozen level
+also with `--release` (`release-3`, at commit 1d1397d), and the own checks of
+both pass; the ECO level's release run and the `make signoff` from a clean
+checkout are still to run. Nothing of the specification is open; open are those runs
 and one flow check in `signoff/pending` (below).
 
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
@@ -130,7 +131,7 @@ Closed:
   (`signoff-2`, 134 minutes, both DEFs rebuilt bit for bit); the own checks
   of both levels pass in each.
 - The frozen design `seginus_dma` on main: SIGNOFF PASS with `--record`
-  (`whole-6`); own checks passing on it (scan shift 16 of 16 chains,
+  (`whole-6`) and with `--release` (`release-3`); own checks passing on it (scan shift 16 of 16 chains,
   four-state reset, SLVT share, idle power, port-register skew).
 - The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
   (`whole-eco-3`); its own checks passing (no banned instance; macros and
@@ -144,7 +145,7 @@ Closed:
 
 Open:
 
-- Release 1.2's release runs (`--release`) of both levels, and its
+- Release 1.2's release run (`--release`) of the ECO level, and its
   `make signoff` from a clean checkout of its release commit. They take about an hour for each release run and two and a quarter hours for `make signoff` after a rebuild.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
   placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
