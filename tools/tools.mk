@@ -124,6 +124,7 @@ SIM_NETLIST = $(SIM) sim -nospecify -f $(1) --top $(2) --threads 1 --cache $(3)
 SIM_SCAN = $(call SIM_NETLIST,$(1),scan_shift_tb,$(2))
 SIM_XPROP_RTL = $(SIM) sim -f $(1) --top xprop_tb --threads 1 --cache $(2)
 SIM_XPROP_NETLIST = $(call SIM_NETLIST,$(1),xprop_tb,$(2))
+SIM_EGRESS = $(SIM) sim -f $(1) --top egress_store_tb --threads 1 --cache $(2)
 # Power analysis of the idle-power check: the layout tool's power report on the routed layout
 POWER_ANALYSIS ?= laypnr -exit -no_init -no_splash -threads 3
 # Bench runs on the netlist for power; the script fills in the braced fields
