@@ -48,7 +48,7 @@ check-slack: $(PLACE_DEF) $(FINAL_DEF)
 		--report $(REPORTS)/final_timing.rpt --report $(REPORTS)/droute_summary.rpt \
 		--count router_violations --count antenna_violations --pending signoff/pending --stage final
 
-ci: function place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks
+ci: function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks
 
 # ECO level: its netlist against the RTL, and its constraints and taps
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml

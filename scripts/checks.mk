@@ -11,8 +11,8 @@ CHECKS_MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.v) $(CHECKS_LAYOUT)/place.v)
 CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def) $(CHECKS_LAYOUT)/place.def)
 
-.PHONY: scan-shift scan-shift-cases xprop xprop-cases slvt slvt-cases idle-power idle-power-cases port-skew \
-	port-skew-cases own-checks
+.PHONY: scan-shift scan-shift-cases xprop xprop-cases egress-store egress-store-cases slvt slvt-cases idle-power \
+	idle-power-cases port-skew port-skew-cases own-checks
 
 own-checks: scan-shift xprop slvt idle-power port-skew
 
@@ -73,6 +73,46 @@ xprop-cases:
 			> $(CHECKS_WORK)/xprop_$$case.log 2>&1 && { echo "xprop case $$case: passed a broken RTL"; exit 1; }; \
 		grep -E ' [1-9][0-9]* unknown|FAIL' $(CHECKS_WORK)/xprop_$$case.log; \
 		echo "xprop case $$case: failed as it must"; \
+	done
+
+# Egress stores: every line leaves once, in order, with the right header and data
+EGRESS_RTL ?= $(addprefix rtl/,dma_clock_gate.v dma_secded_encode.v dma_secded_decode.v dma_egress_primary.v \
+	dma_egress_alternate.v)
+EGRESS_FILES = tb/models/ICGx2_ASAP7_75t_L.v $(EGRESS_RTL) tb/own/egress_store_tb.sv
+EGRESS_WORK ?= $(CHECKS_BUILD)/egress_store
+EGRESS_SEED ?= 1
+
+# Every bench $error makes the simulation exit non-zero and the last line EGRESS STORE FAIL
+egress-store:
+	@mkdir -p $(EGRESS_WORK)
+	@printf '%s\n' $(abspath $(EGRESS_FILES)) > $(EGRESS_WORK)/files.f
+	@echo "egress-store: simulating $(words $(EGRESS_FILES)) files with seed $(EGRESS_SEED), log in $(EGRESS_WORK)/run.log"
+	@start=$$(date +%s.%N); \
+	$(call SIM_EGRESS,$(EGRESS_WORK)/files.f,$(EGRESS_WORK)/cache) +seed=$(EGRESS_SEED) > $(EGRESS_WORK)/run.log 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E '^(primary|alternate)(:| phase . *: [0-9]+ cycles)' $(EGRESS_WORK)/run.log; \
+	last=$$(grep -v '^- ' $(EGRESS_WORK)/run.log | grep -v '^$$' | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "EGRESS STORE PASS" ] && ! grep -q 'EGRESS STORE FAIL' $(EGRESS_WORK)/run.log; then \
+		printf 'egress-store: PASS in %.1f s\n' $$seconds; \
+	else \
+		printf 'egress-store: FAIL with status %s in %.1f s, last line: %s\n' $$status $$seconds "$$last"; exit 1; \
+	fi
+
+# RTL copies with one store fault, which must fail
+EGRESS_CASES := $(basename $(notdir $(wildcard tests/cases/egress_store/*.case)))
+
+egress-store-cases:
+	@for case in $(EGRESS_CASES); do \
+		copy=$(CHECKS_BUILD)/egress_store_cases/$$case; rm -rf $$copy; mkdir -p $$copy/rtl; \
+		cp $(EGRESS_RTL) $$copy/rtl/; \
+		python3 tests/cases/xprop/edit.py --case tests/cases/egress_store/$$case.case --folder $$copy || exit 1; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) egress-store \
+			EGRESS_RTL="$(addprefix $$copy/,$(EGRESS_RTL))" EGRESS_WORK=$$copy/work \
+			> $$copy/run.log 2>&1 && { echo "egress-store case $$case: passed a broken RTL"; exit 1; }; \
+		grep -h 'EGRESS STORE FAIL' $$copy/work/run.log \
+			|| { echo "egress-store case $$case: the bench did not run"; tail -n 5 $$copy/run.log; exit 1; }; \
+		echo "egress-store case $$case: failed as it must"; \
 	done
 
 # SLVT share
