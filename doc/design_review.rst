@@ -275,7 +275,9 @@ the kit-update measurement of release 1.1.
        unchanged. The flow and the ECO time the core clock's ports from the
        register that sign-off picks at SS. ``route-j3`` keeps +26.6 and
        +42.1 ps under the update.
-     - The bench runs (``tb/`` unchanged) and the equivalence proof of each
-       netlist against the RTL in the whole runs; ``make eco-measure``
+     - The bench runs (the locked bench unchanged), the directed
+       egress-store bench (``make egress-store``, which seven faulted copies
+       of the stores fail) and the equivalence proof of each netlist against
+       the RTL in the whole runs; ``make eco-measure``
        (``measure-i2``, ``measure-j3``); runs ``route-j1`` to ``route-j3``
        (*Ready-port margin*)

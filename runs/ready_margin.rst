@@ -272,3 +272,32 @@ a clean checkout of the release commit are still to run for release 1.2.
 .. code-block:: text
 
    SIGNOFF PASS seginus_dma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``store-1``
+-----------
+
+The store change had no test of its own, so a directed bench now drives
+both egress modules alone (``make egress-store``). A scoreboard built from
+the egress header table of the interface expects every line to leave once,
+in order, with its header and data, and the output to hold while valid is
+high and ready is low. The alternate's lines arrive with check bits from
+the project's encoder, some with one lane corrected and some poisoned. Each
+store is filled to the limit that its space or room flag allows, passed
+straight through while empty, and emptied and refilled with bypassed lines
+right before and after stored ones. Run at commit 240f205 with seed 1:
+
+.. code-block:: text
+
+   primary: 1326 lines checked, 553 bypassed, 773 stored, peak occupancy 3, 97 refills, 507 same edge, 2270 cycles
+   alternate: 1429 lines checked, 459 bypassed, 970 stored, peak occupancy 11, 34 refills, 534 same edge, 2449 cycles
+   alternate: 924 lanes with one bit flipped, 58 lines poisoned
+   egress-store: PASS in 0.1 s
+
+Each of seven faulted RTL copies fails it (``make egress-store-cases``):
+either write pointer moving with every line, the alternate's header written
+at the read pointer, the primary's store taken as empty while it holds a
+line, a stored line's data written over the newest entry, and either flag
+admitting a line past the store. A stray bypass write into the entry before
+the write pointer goes unseen, and must: a line passes straight through only
+while the store is empty, so no entry holds a line then. Both targets are in
+``make ci``. The bench also runs in Verilator with the same figures.

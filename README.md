@@ -80,7 +80,10 @@ What changed against release 1.1, and what it gained (*Ready-port margin*):
   stores' write enables behind their clock gates, 747 path ends from
   `ae_ready` and 180 from `pe_ready`, and the repairs held them at their aim
   and no further; now 59 and 51 ends remain. The ports' function is
-  unchanged, and the bench, which is locked, passes unchanged. A line that
+  unchanged, and the bench, which is locked, passes unchanged. A directed
+  bench of the two stores (`make egress-store`, run `store-1`) fills,
+  bypasses and drains each against a scoreboard, and seven faulted copies
+  of the stores fail it. A line that
   goes straight to the output now also writes a store entry that nothing
   reads, which adds about 0.8 mW to the standard cells' full-load power
   (29.11 against 28.34 mW at sign-off).
@@ -108,7 +111,8 @@ the frozen design*.
 Each release delivers, for one block used eight times:
 
 - the RTL (`rtl/`, top `seginus_dma`, `WINDOWS` = 3) and its self-checking
-  bench with the reference model (`tb/`, unchanged since release 1.0);
+  bench with the reference model (`tb/`, unchanged since release 1.0 but for
+  the directed egress-store bench in `tb/own/`);
 - constraints for the modes `func` and `shift` (`constraints/`);
 - the make-driven layout flow of the frozen level (`flow/`) and the scripted
   kit update and ECO of `seginus_dma_eco` (`eco/`), which rebuild both
@@ -174,12 +178,6 @@ Weaknesses, listed and not hidden:
 - `make eco-measure` still reads the port delays from the flow's own pick,
   so that its figures compare with those of releases 1.0 and 1.1; its
   stock-to-updated deltas include the pick's move between the two kits.
-- The change of the egress stores has no test of its own: the bench, which
-  the lock holds, checks the egress streams against the reference model
-  with the store filling and draining, and passes, and the equivalence proof
-  ties each netlist to the RTL. A directed run that fills the alternate store
-  while lines also pass straight through would cover the new write for a
-  later bench.
 
 ## Building and testing
 
@@ -190,7 +188,7 @@ make ci
 ```
 
 It runs the sign-off function checks on the RTL (design, bench, coverage and
-mutants), synthesis and the layout flow through detailed routing, the early
+mutants), the directed egress-store bench and its faulted copies, synthesis and the layout flow through detailed routing, the early
 sign-off run on the placed design, the equivalence proof of the routed
 netlist, the floorplan and scan check, the check of slack, overflow and router
 and antenna violations against `signoff/pending`, and then the ECO on the
@@ -214,6 +212,7 @@ only when the content of its inputs changes.
 | `make hold-measure` | every repair of the frozen flow traced for the hold cells it adds, and hold compared end by end between the flow's views and sign-off's parasitics (`MEASURE_SPEF`) |
 | `make layout-picture`, `make picture` | the floorplan picture above; placement picture |
 | `make scan-shift`, `make xprop`, `make slvt`, `make idle-power`, `make port-skew`, `make own-checks` | own checks of scan chains, unknowns after reset, SLVT share, idle power and port-register skew, all of them; `make eco-own-checks` runs them on the ECO database |
+| `make egress-store`, `make egress-store-cases` | directed bench of the two egress stores, and the faulted copies that must fail it |
 | `make sim-verilator`, `make sim` | the twelve bench run entries in Verilator and in the four-state simulator |
 | `make views` | hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty for SS and FF, SDC by mode, pin order |
 | `make function` | sign-off checks that need only the sources |
