@@ -301,3 +301,35 @@ admitting a line past the store. A stray bypass write into the entry before
 the write pointer goes unseen, and must: a line passes straight through only
 while the store is empty, so no entry holds a line then. Both targets are in
 ``make ci``. The bench also runs in Verilator with the same figures.
+
+``release-eco-3``
+-----------------
+
+``signoff run signoff/seginus_dma_eco.toml --release -j 8 --out
+build/signoff/release_eco`` on ``eco-j3`` (MD5 of the DEF
+201dbada22b33bb195fc936e0f64c8e2), started at commit 8ba5d52; the commits
+that landed during the run add the directed egress-store bench and records,
+and change no file that sign-off reads. SIGNOFF PASS, 30 passed, in 64
+minutes, with the record check within the figures of ``whole-eco-3`` (every
+figure equal) and the lock check passing. The frozen kinds show 0 changes
+each, against 20 added, 1,705 resized and 61 moved cells and 3,701 rerouted
+nets.
+
+.. code-block:: text
+
+   SIGNOFF PASS seginus_dma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   frozen           ports, pins, pin_order, outline, logic, clock_tree: 0 changes each
+   setup/func/SS    0.015367 ns, u_ctrl.u_tracker.g_window[0].u_window.epoch[2] to u_ctrl.u_tracker.g_window[1].u_window.watermark[1]
+   hold/func/FF     0.003806 ns, u_alternate.gen_lane[7].u_decode.data_held[57] to u_alternate.gen_lane[7].u_decode.syndrome[7] (SI)
+   setup/shift/SS   7.1449 ns, haddr[8] to u_regs.hrdata[27]
+   drop/VDD         1.7578 % (at most 3);  drop/VSS 2.0198 % (at most 3)
+   power_mw=160.43 cell_area_um2=15597
+
+``ci-4``
+--------
+
+A dry run of ``.ci/run`` in a clean clone of commit 7958af7, with an empty
+HOME and an empty build folder, passed in 28 minutes 10 seconds beside
+``release-eco-3``. It ran the directed egress-store bench and its seven
+faulted copies, and rebuilt both DEFs bit for bit as ``route-j3`` and
+``eco-j3``.

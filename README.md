@@ -27,11 +27,11 @@ on both levels with `--record` (`whole-5`, `whole-eco-2`), with `--release`
 of e8a7d12 with an empty HOME (`signoff-2`), and the own checks of both
 levels pass. It does not keep the ready ports' margin under the kit update
 that release 1.0 kept. Release 1.2 restores it: on main, both levels give
-SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`), the frozen level
-also with `--release` (`release-3`, at commit 1d1397d), and the own checks of
-both pass; the ECO level's release run and the `make signoff` from a clean
-checkout are still to run. Nothing of the specification is open; open are those runs
-and one flow check in `signoff/pending` (below).
+SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`) and with
+`--release` (`release-3`, `release-eco-3`), and the own checks of both pass;
+the `make signoff` from a clean checkout of commit 7958af7 is still to run.
+Nothing of the specification is open; open are that run and one flow check
+in `signoff/pending` (below).
 
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
@@ -138,19 +138,20 @@ Closed:
   (`whole-6`) and with `--release` (`release-3`); own checks passing on it (scan shift 16 of 16 chains,
   four-state reset, SLVT share, idle power, port-register skew).
 - The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
-  (`whole-eco-3`); its own checks passing (no banned instance; macros and
+  (`whole-eco-3`) and with `--release` (`release-eco-3`); its own checks passing (no banned instance; macros and
   supply wiring as frozen; the frozen level's own checks on its database).
 - The ready ports' margin under the kit update, restored above release
   1.0's (`measure-j3`), with review row R26.
-- CI: both levels' layouts, the equivalence proofs and early sign-off from a
-  clean clone with an empty HOME: 30 minutes at commit 306adfb beside a
-  whole sign-off run (`ci-3`), which rebuilt both DEFs bit for bit as
-  `route-j3` (MD5 2753c5da...) and `eco-j3` (MD5 201dbada...).
+- CI: the directed egress-store bench, both levels' layouts, the
+  equivalence proofs and early sign-off from a clean clone with an empty
+  HOME: 28 minutes at commit 7958af7 beside a whole sign-off run (`ci-4`),
+  which rebuilt both DEFs bit for bit as `route-j3` (MD5 2753c5da...) and
+  `eco-j3` (MD5 201dbada...).
 
 Open:
 
-- Release 1.2's release run (`--release`) of the ECO level, and its
-  `make signoff` from a clean checkout of its release commit. They take about an hour for each release run and two and a quarter hours for `make signoff` after a rebuild.
+- Release 1.2's `make signoff` from a clean checkout of its commit
+  (7958af7). It takes about two and a quarter hours after a rebuild.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
   placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
   after the clock tree, and sign-off passes hold on both levels; the row is
