@@ -14,7 +14,7 @@ Block view
 ----------
 
 The block is a rectangle of 197.424 x 255.420 um in both databases (run
-``route-j3``, release 1.2 on main). ``make views`` writes the hand-off views of each level into
+``route-j3``, release 1.2). ``make views`` writes the hand-off views of each level into
 ``build/seginus_dma/views`` and ``build/seginus_dma_eco/views``: the GDS, the
 abstract (LEF), the netlist, the parasitics (SPEF) and a timing model
 (Liberty) for SS and for FF, the constraints of both modes, and the pin order

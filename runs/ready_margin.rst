@@ -266,8 +266,9 @@ seconds beside ``release-3``. It rebuilt the frozen DEF bit for bit as
 build/signoff/release`` on ``route-j3`` at commit 1d1397d (the later commits
 change only records and documents): SIGNOFF PASS, 29 passed, in 57 minutes,
 with the record check within the figures of ``whole-6``. The release bars
-leave nothing open. The ECO level's release run and one ``make signoff`` from
-a clean checkout of the release commit are still to run for release 1.2.
+leave nothing open. The ECO level's release run (``release-eco-3``) and one
+``make signoff`` from a clean checkout of the release commit (``signoff-3``)
+followed.
 
 .. code-block:: text
 
@@ -333,3 +334,42 @@ HOME and an empty build folder, passed in 28 minutes 10 seconds beside
 ``release-eco-3``. It ran the directed egress-store bench and its seven
 faulted copies, and rebuilt both DEFs bit for bit as ``route-j3`` and
 ``eco-j3``.
+
+``signoff-3``
+-------------
+
+A fresh clone of commit 8ba5d52 into an empty build folder, run with an
+empty HOME: ``make finish gds eco views`` (16 minutes). The clone was then
+moved on to commit 7958af7, release 1.2's commit, whose changes (the
+directed egress-store bench and records) reran only synthesis, with an
+unchanged netlist (1.5 minutes). ``make signoff`` (119 minutes) then ran the
+whole sign-off of each level and the own checks of each, beside
+``release-eco-3`` for its first minutes and alone after that. The frozen DEF
+came out bit for bit as ``route-j3`` (MD5 2753c5da77e4ab39451a828c80f46f04)
+and the ECO DEF as ``eco-j3`` (MD5 201dbada22b33bb195fc936e0f64c8e2). The
+lock check has no locked copy to compare beside a fresh clone and reads N/A
+there, and the release runs passed it. The record check passed on both
+levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS seginus_dma: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seginus_dma_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   seginus_dma      setup_slack_ns=0.022144 hold_slack_ns=0.003806 power_mw=159.64 cell_area_um2=15592
+                    scan-shift: PASS chains_shifted 16/16, trace_faults 0
+                    xprop: PASS 2 runs, unknown_samples 0
+                    slvt: PASS slvt_share 3.3% (2647 of 80632 cells), limit 32%
+                    idle-power: PASS idle_power_ratio 6.65% (idle 1.920 mW, full 28.875 mW), limit 15%
+                    port-skew: PASS clk port skew 19.3 ps, mean 302.1 ps; hclk 6.9 ps, mean 169.3 ps
+   seginus_dma_eco  setup_slack_ns=0.015367 hold_slack_ns=0.003806 power_mw=160.43 cell_area_um2=15597
+                    check-banned: PASS none of 103 banned masters among 617437 instances
+                    check-frozen: PASS macros, supply wires, vias and pins equal to those of the frozen database
+                    scan-shift: PASS chains_shifted 16/16, trace_faults 0
+                    xprop: PASS 2 runs, unknown_samples 0
+                    slvt: PASS slvt_share 2.4% (1918 of 80652 cells), limit 32%
+                    idle-power: PASS idle_power_ratio 6.38% (idle 1.880 mW, full 29.486 mW), limit 15%
+                    port-skew: PASS clk port skew 21.3 ps, mean 308.1 ps; hclk 7.3 ps, mean 172.3 ps
+
+With this run release 1.2 has passed every sign-off step planned for it:
+both levels with ``--record`` and ``--release``, and ``make signoff`` from a
+clean checkout of its commit.

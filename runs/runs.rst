@@ -604,6 +604,16 @@ the core.
      - 0
      - 80,632, 80,652
      - as above
+   * - ``signoff-3``
+     - 7958af7, clean clone
+     - ``make signoff`` with an empty HOME: SIGNOFF PASS on both levels and every own check, in 119 minutes; both DEFs rebuilt bit for bit
+     - +22.1, +15.4
+     - 0
+     - +3.8, +3.8
+     - n/a
+     - 0 (routing check), drc passes
+     - 80,632, 80,652
+     - as above
    * - ``store-1``
      - 240f205
      - Directed egress-store bench on the RTL: PASS, 2,755 lines checked; seven faulted copies fail it
@@ -620,7 +630,7 @@ Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``, ``store-1``, ``release-eco-3``, ``ci-4``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``, ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-6`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-3``. It is written by

@@ -20,24 +20,22 @@ the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: release 1.1 is made from commit e8a7d12 and signed off in full;
-main holds release 1.2, not yet released.** Release 1.1 gives SIGNOFF PASS
-on both levels with `--record` (`whole-5`, `whole-eco-2`), with `--release`
-(`release-2`, `release-eco-2`) and in one `make signoff` from a clean clone
-of e8a7d12 with an empty HOME (`signoff-2`), and the own checks of both
-levels pass. It does not keep the ready ports' margin under the kit update
-that release 1.0 kept. Release 1.2 restores it: on main, both levels give
-SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`) and with
-`--release` (`release-3`, `release-eco-3`), and the own checks of both pass;
-the `make signoff` from a clean checkout of commit 7958af7 is still to run.
-Nothing of the specification is open; open are that run and one flow check
-in `signoff/pending` (below).
+**Status: release 1.2 is made from commit 7958af7 and signed off in full.**
+Both levels give SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`),
+with `--release` (`release-3`, `release-eco-3`) and in one `make signoff`
+from a clean clone of 7958af7 with an empty HOME (`signoff-3`), and the own
+checks of both levels pass. Release 1.2 keeps the hold-cell recovery of
+release 1.1 and restores the ready ports' margin under the kit update,
+which release 1.1 had lost. Nothing of the specification is open; open is
+one flow check in `signoff/pending` (below).
 
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
 commit 40ef3d5 (`whole-6` ran at 1cce94e and `whole-eco-3` at e5a4f3e,
-which add only records and the layout picture to it), and the own checks on each with the parasitics of its whole
-run. The run records are in `runs/`: *Ready-port margin* (release 1.2),
+which add only records and the layout picture to it), and the own checks on
+each with the parasitics of its whole run. Release 1.2's commit 7958af7
+adds only the directed egress-store bench and records to 40ef3d5, and
+rebuilds both databases bit for bit (`ci-4`, `signoff-3`). The run records are in `runs/`: *Ready-port margin* (release 1.2),
 *Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
 *Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
 
@@ -70,7 +68,7 @@ The SRAM power is the kit's typical-only view plus the specification's 3 and
 of sign-off judges: `make eco-measure` times the frozen database under the
 updated kit with every banned instance swapped and no repair.
 
-## Release 1.2 (on main, not yet released)
+## Release 1.2
 
 What changed against release 1.1, and what it gained (*Ready-port margin*):
 
@@ -103,8 +101,10 @@ What changed against release 1.1, and what it gained (*Ready-port margin*):
   in release 1.1, as the rest of the design falls to -51.1 ps under the
   update with no repair instead of -91.3 ps.
 
-Release 1.1 stays rebuildable: check out commit e8a7d12 and run
-`make signoff`; release 1.0 likewise from commit a333044. Their figures and
+To rebuild release 1.2, check out commit 7958af7 and run `make signoff`
+(about 16 minutes of layout and two hours of sign-off). Release 1.1 stays
+rebuildable the same way from commit e8a7d12, and release 1.0 from commit
+a333044. Their figures and
 runs are in *Release 1.1*, *Hold recovery*, *Release 1.0* and *Closure of
 the frozen design*.
 
@@ -130,11 +130,13 @@ Each release delivers, for one block used eight times:
 
 Closed:
 
-- Release 1.1 (e8a7d12): SIGNOFF PASS on both levels with `--record`, with
+- Release 1.2 (7958af7): SIGNOFF PASS on both levels with `--record`, with
   `--release` and in `make signoff` from a clean clone with an empty HOME
-  (`signoff-2`, 134 minutes, both DEFs rebuilt bit for bit); the own checks
+  (`signoff-3`, 119 minutes, both DEFs rebuilt bit for bit); the own checks
   of both levels pass in each.
-- The frozen design `seginus_dma` on main: SIGNOFF PASS with `--record`
+- Release 1.1 (e8a7d12): the same steps, all passed (`whole-5`,
+  `whole-eco-2`, `release-2`, `release-eco-2`, `signoff-2`).
+- The frozen design `seginus_dma`: SIGNOFF PASS with `--record`
   (`whole-6`) and with `--release` (`release-3`); own checks passing on it (scan shift 16 of 16 chains,
   four-state reset, SLVT share, idle power, port-register skew).
 - The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
@@ -150,8 +152,6 @@ Closed:
 
 Open:
 
-- Release 1.2's `make signoff` from a clean checkout of its commit
-  (7958af7). It takes about two and a quarter hours after a rebuild.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
   placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
   after the clock tree, and sign-off passes hold on both levels; the row is
