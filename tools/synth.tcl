@@ -1,6 +1,8 @@
 # Seginus-dma synthesis
 
-set settings [dict create threads 1 {*}$argv]
+# Optional: defines (NAME=VALUE words), rc (a layer RC script in place of the platform's), derate (the
+# late derate of the estimate) and banned (a file whose first word a line is a master to leave out)
+set settings [dict create threads 1 defines {} rc {} derate 0.05 banned {} {*}$argv]
 foreach key {out top sdc libs rtl} {
     if {![dict exists $settings $key]} {
         error "synth.tcl: give $key on the command line"
@@ -20,12 +22,17 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
-flow_source $platform/setRC.tcl
+if {[dict get $settings rc] ne ""} {
+    flow_source [dict get $settings rc]
+} else {
+    flow_source $platform/setRC.tcl
+}
 
 # Leave room for layout
 # Paths between registers get 5% more late derate than sign-off gives, because placement and the clock tree
 # take back part of the estimate, and the frozen layout must end with setup margin for the kit update.
-set_layout_estimate -figures {derate 0.05}
+# The eight-window derivative gives 3%: it starts on the updated kit and keeps no setup margin for a kit update.
+set_layout_estimate -figures [list derate [dict get $settings derate]]
 
 # Bar cells
 # Every flop must be a DFFHQN of LVT, whose SDFH twin is swapped in after the floorplan. Scan flops, latches and
@@ -40,9 +47,30 @@ set barred {
 }
 set_dont_use $barred
 
+# Masters that a kit update bans
+if {[dict get $settings banned] ne ""} {
+    set banned_masters {}
+    set handle [open [dict get $settings banned]]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line]} {
+            lappend banned_masters [lindex $line 0]
+        }
+    }
+    close $handle
+    if {![llength $banned_masters]} {
+        error "synth.tcl: no master in [dict get $settings banned]"
+    }
+    set_dont_use $banned_masters
+    puts "synth.tcl: [llength $banned_masters] banned masters left out"
+}
+
 # Read the design
 # The alternate egress buffer holds 16 lines of 512 bits in flops, over the default limit for arrays.
-read_rtl -top $top {*}[dict get $settings rtl]
+set define_options {}
+foreach define [dict get $settings defines] {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}[dict get $settings rtl]
 set_memory_limit 16384
 
 # Keep registers by name

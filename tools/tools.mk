@@ -40,20 +40,30 @@ endef
 content-stamps:
 
 # Synthesis
-SYNTH_DIR = build/$(SYNTH_TOP)/synth
+# A level other than the base names its folder, its defines, its layer RC script, its estimate's derate and
+# the banned masters; the base gives none of these.
+SYNTH_LEVEL ?= $(SYNTH_TOP)
+SYNTH_DEFINES ?=
+SYNTH_RC ?=
+SYNTH_DERATE ?=
+SYNTH_BANNED ?=
+SYNTH_OPTIONS = $(if $(SYNTH_DEFINES),defines "$(SYNTH_DEFINES)") $(if $(SYNTH_RC),rc $(SYNTH_RC)) \
+	$(if $(SYNTH_DERATE),derate $(SYNTH_DERATE)) $(if $(SYNTH_BANNED),banned $(SYNTH_BANNED))
+SYNTH_DIR = build/$(SYNTH_LEVEL)/synth
 SYNTH_OUT = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SDC = constraints/$(SYNTH_TOP).func.sdc
 
 synth: $(SYNTH_OUT)
 
 $(SYNTH_DIR)/inputs.sha256: content-stamps
-	$(call content_stamp, gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SRAM_LIBS))
+	$(call content_stamp, gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SRAM_LIBS) \
+		$(SYNTH_RC) $(SYNTH_BANNED); echo '$(SYNTH_OPTIONS)')
 
-$(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_RC) $(SYNTH_BANNED)
 	@echo "synth: $(SYNTH_TOP) from $(words $(RTL_FILES)) files on $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/hints $@
 	@gatesyn tools/synth.tcl threads $(THREADS) out $(SYNTH_DIR) top $(SYNTH_TOP) sdc $(SYNTH_SDC) \
-		libs "$(SYNTH_LIBS) $(SRAM_LIBS)" rtl "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 \
+		libs "$(SYNTH_LIBS) $(SRAM_LIBS)" rtl "$(RTL_FILES)" $(SYNTH_OPTIONS) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
