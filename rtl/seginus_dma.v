@@ -1,7 +1,12 @@
 // Seginus-dma top
 
+// Window count of the level, from its design file; the base has 3
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 module seginus_dma #(
-    parameter WINDOWS = 3
+    parameter WINDOWS = `DMA_WINDOWS
 ) (
     // clocks, resets and test
     input  wire               clk,
