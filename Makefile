@@ -4,9 +4,19 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 DESIGN := seginus_dma
 export FLOW_HOME ?= /opt/orfs/flow
+
+# Level: the base, or the eight-window derivative (make w8-TARGET)
+LEVEL ?= seginus_dma
+ifeq ($(LEVEL),seginus_dma_w8)
+include flow/seginus_dma_w8.mk
+else ifneq ($(LEVEL),seginus_dma)
+$(error unknown level $(LEVEL))
+endif
+
 # Prove the last netlist of the flow
 EQ_NETLIST ?= build/$(DESIGN)/final.v
-CONFIG := signoff/$(DESIGN).toml
+CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -31,22 +41,26 @@ help:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 10
 function:
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
-	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS)
 
 # Flow results against the pending list, after placement and on the routed design
-REPORTS := build/$(DESIGN)/reports
+REPORTS := $(FLOW_BUILD)/reports
 check-slack: $(PLACE_DEF) $(FINAL_DEF)
 	python3 scripts/check_slack.py --report $(PLACE_TIMING_REPORT) --pending signoff/pending --stage place
 	python3 scripts/check_slack.py --report $(REPORTS)/groute_summary.rpt --count overflow_tracks \
 		--report $(REPORTS)/final_timing.rpt --report $(REPORTS)/droute_summary.rpt \
 		--count router_violations --count antenna_violations --pending signoff/pending --stage final
+
+# Any target on the eight-window derivative
+w8-%:
+	$(MAKE) --no-print-directory LEVEL=seginus_dma_w8 $*
 
 ci: function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks
 

@@ -39,16 +39,37 @@ foreach inst [$block getInsts] {
 # ends the north bank within its halo of the core's north edge. Later netlists keep it, because the
 # kit-update ECO and the views handed over keep the outline.
 set needed [expr {$cell_area + $scan_growth + $macro_area}]
-set core_width $frozen_core_width
-set core_height $frozen_core_height
 set site [[lindex [$db getLibs] 0] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 set macro_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $dbu}]
 proc north_gap {core_height} {
     global core_margin outline_grid macro_height
     set top [expr {$core_margin + $core_height}]
     set y [expr {floor(($top - 2 * $macro_height + 1e-6) / $outline_grid) * $outline_grid}]
     return [expr {$top - 2 * $macro_height - $y}]
+}
+if {$frozen_core_width ne ""} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+} else {
+    # Size the core for the starting utilization, in whole rows that end the north bank within its halo
+    set core_width [expr {floor(sqrt($needed / $core_utilization / $aspect_ratio) / $site_width) * $site_width}]
+    while 1 {
+        set rows [expr {round($core_width * $aspect_ratio / $row_height)}]
+        set best {}
+        foreach offset {0 1 -1 2 -2 3 -3 4 -4} {
+            if {[north_gap [expr {($rows + $offset) * $row_height}]] < $macro_halo} {
+                set best [expr {$rows + $offset}]
+                break
+            }
+        }
+        set core_height [expr {$best * $row_height}]
+        if {$needed / ($core_width * $core_height) <= $core_utilization} {
+            break
+        }
+        set core_width [expr {$core_width + $site_width}]
+    }
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -5,6 +5,11 @@ FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_NETLIST ?= $(SYNTH_OUT)
 FLOW_SDC ?= constraints/$(FLOW_DESIGN).func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# A level other than the base may lay out on another platform folder, with settings and inputs of its own
+FLOW_PLATFORM ?= $(PLATFORM_DIR)
+LEVEL_SETTINGS ?=
+LEVEL_BANNED ?=
+FLOW_LEVEL_INPUTS ?=
 # Python with the KLayout module, for the GDS merge and the pictures
 PYTHON_EXE ?= python3
 
@@ -16,9 +21,10 @@ FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 FINAL_PICTURE := $(FLOW_BUILD)/final.png
 CHECK_FLOORPLAN_ARGS := --def $(PLACE_DEF) --reports $(FLOW_BUILD)/reports --settings flow/settings.tcl \
-	--lef-dir $(PLATFORM_DIR)/lef
+	--lef-dir $(FLOW_PLATFORM)/lef
 
-FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+FLOW_ENV := PLATFORM_DIR=$(FLOW_PLATFORM) BUILD_DIR=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	LEVEL_SETTINGS=$(LEVEL_SETTINGS) LEVEL_BANNED=$(LEVEL_BANNED)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 
 .PHONY: floorplan pdn scanswap gplace stitch place picture cts groute droute route extract vtswap finish gds final-picture flow-force
@@ -63,7 +69,7 @@ FLOW_INPUTS_final-picture := flow/picture.tcl flow/settings.tcl tools/layout_hoo
 # the stage only then, whatever the files' times
 $(FLOW_STAMPS)/%.sum: flow-force
 	@mkdir -p $(@D)
-	@md5sum $(FLOW_INPUTS_$*) > $@.new
+	@md5sum $(FLOW_INPUTS_$*) $(FLOW_LEVEL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 flow-force: ;

@@ -385,3 +385,8 @@ proc close_stage {stage checkpoint} {
     close $out
     puts [format "%s: %.1f s, peak memory %.0f MB" $stage $seconds [expr {$peak_kb / 1024.0}]]
 }
+
+# Settings of a level other than the base, in place of those above
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
