@@ -1,5 +1,5 @@
 # Seginus-dma sign-off, frozen kit
-include = ["signoff/seginus_dma.limits.toml", "signoff/seginus_dma.common.toml"]
+include = ["signoff/seginus_dma.limits.toml", "signoff/seginus_dma.common.toml", "signoff/seginus_dma.power.toml"]
 design = "design.json"
 patience = 3
 

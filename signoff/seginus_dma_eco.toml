@@ -1,5 +1,5 @@
 # Seginus-dma sign-off, kit-update ECO
-include = ["signoff/seginus_dma_eco.limits.toml", "signoff/seginus_dma.common.toml"]
+include = ["signoff/seginus_dma_eco.limits.toml", "signoff/seginus_dma.common.toml", "signoff/seginus_dma.power.toml"]
 name = "seginus_dma_eco"
 design = "design.json"
 patience = 3
