@@ -94,13 +94,15 @@ EQ_DIR = $(SYNTH_DIR)/eqcheck
 eqcheck: $(EQ_DIR)/equivalent
 
 $(SYNTH_DIR)/eqcheck.sha256: content-stamps $(SYNTH_OUT) $(EQ_NETLIST)
-	$(call content_stamp, eqcheck --version; gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_OUT) $(EQ_NETLIST) tools/eqcheck.yaml tools/tools.mk)
+	$(call content_stamp, eqcheck --version; gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_OUT) $(EQ_NETLIST) tools/eqcheck.yaml tools/tools.mk; \
+		echo '$(SYNTH_DEFINES)')
 
 $(EQ_DIR)/equivalent: $(SYNTH_DIR)/eqcheck.sha256
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL, log in $(EQ_DIR)/run.log"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(SRAM_LIBS)) --remove-port scan_out --all-boxes \
+		$(addprefix -D ,$(SYNTH_DEFINES)) \
 		--findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { cat $(EQ_DIR)/reference.log; exit 1; }
 	@perl -0pe 's/,\s*scan_out\s*\)/)/ or s/([(,]\s*)scan_out\s*,\s*/$$1/; \
