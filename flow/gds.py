@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-platform_dir = os.environ["PLATFORM_DIR"]
+platform_dir = os.path.abspath(os.environ["PLATFORM_DIR"])
 build_dir = os.environ["BUILD_DIR"]
 design = "seginus_dma"
 def_file = os.path.join(build_dir, "final.def")
