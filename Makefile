@@ -53,10 +53,16 @@ check-floorplan: $(PLACE_DEF)
 # Flow results against the pending list, after placement and on the routed design
 REPORTS := $(FLOW_BUILD)/reports
 check-slack: $(PLACE_DEF) $(FINAL_DEF)
-	python3 scripts/check_slack.py --report $(PLACE_TIMING_REPORT) --pending signoff/pending --stage place
+	python3 scripts/check_slack.py --report $(PLACE_TIMING_REPORT) --pending signoff/pending --stage place $(CHECK_SLACK_LEVEL)
 	python3 scripts/check_slack.py --report $(REPORTS)/groute_summary.rpt --count overflow_tracks \
 		--report $(REPORTS)/final_timing.rpt --report $(REPORTS)/droute_summary.rpt \
-		--count router_violations --count antenna_violations --pending signoff/pending --stage final
+		--count router_violations --count antenna_violations --pending signoff/pending --stage final $(CHECK_SLACK_LEVEL)
+
+# Base levels against release 1.2: the synthesized netlist and both DEFs, bit for bit
+.PHONY: base-compare
+base-compare: $(SYNTH_OUT) $(FINAL_DEF) $(ECO_BUILD)/final.def
+	@echo "base-compare: the base levels against release 1.2 (runs/release_1.2.md5)"
+	@md5sum -c runs/release_1.2.md5
 
 # Any target on the eight-window derivative
 w8-%:

@@ -19,3 +19,4 @@ LAYOUT_RUN := route-w8a
 CONFIG := signoff/seginus_dma_w8.toml
 EQ_NETLIST := build/seginus_dma_w8/final.v
 SIGNOFF_OUT := build/signoff/w8
+CHECK_SLACK_LEVEL := --level w8

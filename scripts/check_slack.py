@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--count", action="append", default=[])
     parser.add_argument("--pending", required=True)
     parser.add_argument("--stage", default="place")
+    parser.add_argument("--level", default="", help="level name that ends the pending keys of a level other than the base")
     args = parser.parse_args()
 
     figures = {}
@@ -53,7 +54,7 @@ def main():
 
     failed = False
     for figure, base, kind in wanted:
-        key = f"{base}_{args.stage}"
+        key = f"{base}_{args.stage}" + (f"_{args.level}" if args.level else "")
         if figure not in figures:
             print(f"FAIL  {figure}: missing from {' '.join(args.report)}")
             failed = True

@@ -1,5 +1,5 @@
 # Seginus-dma sign-off, eight-window derivative on the updated kit
-include = ["signoff/seginus_dma_w8.limits.toml", "signoff/seginus_dma.common.toml"]
+include = ["signoff/seginus_dma_w8.limits.toml", "signoff/seginus_dma.common.toml", "signoff/seginus_dma_w8.power.toml"]
 design = "designs/seginus_dma_w8.json"
 patience = 3
 
