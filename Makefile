@@ -36,6 +36,9 @@ help:
 	@echo "make eco        kit-update ECO on the frozen database, its GDS and changed-instance report"
 	@echo "make signoff    both levels to GDS and views, a whole sign-off run of each and the own checks"
 	@echo "make views      hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty per corner, SDC, pin order"
+	@echo "make base-compare  the base netlist and both base DEFs against release 1.2"
+	@echo "make w8-TARGET  TARGET on the eight-window derivative seginus_dma_w8, such as w8-finish, w8-gds or"
+	@echo "                w8-level-signoff (GDS, whole sign-off run and own checks)"
 
 # Sign-off groups that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -64,11 +67,24 @@ base-compare: $(SYNTH_OUT) $(FINAL_DEF) $(ECO_BUILD)/final.def
 	@echo "base-compare: the base levels against release 1.2 (runs/release_1.2.md5)"
 	@md5sum -c runs/release_1.2.md5
 
+# Banned masters of the kit update in the level's routed layout
+.PHONY: check-banned level-signoff
+check-banned: THREADS = $(ECO_THREADS)
+check-banned: $(ECO_KIT)/banned.txt $(FLOW_BUILD)/final.odb
+	@echo "check-banned: $(FLOW_BUILD)/final.odb, log in $(FLOW_BUILD)/checks/banned.log"
+	@$(call eco_banned_check,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/checks)
+
+# One level to the GDS, its whole sign-off run and its own checks with that run's parasitics
+level-signoff: finish gds
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT)/whole
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) own-checks check-banned check-floorplan
+
 # Any target on the eight-window derivative
 w8-%:
 	$(MAKE) --no-print-directory LEVEL=seginus_dma_w8 $*
 
-ci: function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks
+ci: function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks \
+	base-compare w8-place w8-early w8-finish w8-equivalence w8-check-floorplan w8-check-slack
 
 # ECO level: its netlist against the RTL, and its constraints and taps
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml

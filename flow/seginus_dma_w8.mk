@@ -20,3 +20,13 @@ CONFIG := signoff/seginus_dma_w8.toml
 EQ_NETLIST := build/seginus_dma_w8/final.v
 SIGNOFF_OUT := build/signoff/w8
 CHECK_SLACK_LEVEL := --level w8
+LAYOUT_PICTURE := doc/images/layout_w8.png
+
+# Own checks on the derivative's routed database
+CHECKS_BUILD := build/checks_w8
+LEVEL_LIMITS := signoff/seginus_dma_w8.limits.toml
+LEVEL_DEFINES := DMA_WINDOWS=8
+
+# Testbench at eight windows
+TB_DEFINES := DMA_WINDOWS=8
+TB_BUILD := build/tb_w8

@@ -16,9 +16,10 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # Floorplan
-# The core is sized from the netlist until the derivative's outline is frozen
-set frozen_core_width ""
-set frozen_core_height ""
+# Core frozen at the derivative's RTL freeze, as the floorplan sized it from the netlist of synth-w8a for 62%
+# starting utilization at 1.3 : 1 (run route-w8a)
+set frozen_core_width 212.166
+set frozen_core_height 276.480
 
 # Global placement
 # The base kept its density at the starting utilization, to leave room for the kit-update ECO

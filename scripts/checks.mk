@@ -2,7 +2,7 @@
 
 CHECKS_BUILD ?= build/checks
 CHECKS_WORK ?= $(CHECKS_BUILD)/work
-CHECKS_LAYOUT := build/seginus_dma
+CHECKS_LAYOUT ?= $(FLOW_BUILD)
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CHECKS_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
@@ -16,6 +16,13 @@ CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def) $(CHECKS_LAYOUT
 
 own-checks: scan-shift xprop slvt idle-power port-skew
 
+# Macros of a level other than the base, as a source read ahead of the others; the base has none
+LEVEL_DEFINES ?=
+LEVEL_DEFINE_FILE := $(if $(LEVEL_DEFINES),$(CHECKS_BUILD)/level_defines.v)
+
+$(CHECKS_BUILD)/level_defines.v: content-stamps
+	$(call content_stamp, printf '`define %s %s\n' $(subst =, ,$(LEVEL_DEFINES)))
+
 $(CHECKS_CELLS): scripts/scan_shift_cells.py
 	python3 scripts/scan_shift_cells.py --models $(CHECKS_CELL_MODELS) --out $@
 
@@ -24,9 +31,9 @@ SCAN_NETLIST ?= $(CHECKS_NETLIST)
 SCAN_CHAINS ?= $(CHECKS_LAYOUT)/reports/scan_chains.rpt
 SCAN_WORK ?= $(CHECKS_WORK)/scan_shift
 
-scan-shift: $(CHECKS_CELLS)
+scan-shift: $(CHECKS_CELLS) $(LEVEL_DEFINE_FILE)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--cells $(CHECKS_CELLS) --macros $(CHECKS_MACRO_MODELS) --bench tb/own/scan_shift_tb.sv \
+		--cells $(CHECKS_CELLS) --macros $(LEVEL_DEFINE_FILE) $(CHECKS_MACRO_MODELS) --bench tb/own/scan_shift_tb.sv \
 		--work $(SCAN_WORK) --sim "$(call SIM_SCAN,$(SCAN_WORK)/files.f,$(SCAN_WORK)/cache)" $(SCAN_ARGS)
 
 # Broken netlist copies, which must fail; the second run holds the gates open, so that only the cut shows
@@ -53,11 +60,11 @@ XPROP_RTL_MODELS := $(sort $(wildcard tb/models/*.v))
 XPROP_NETLIST ?= $(CHECKS_NETLIST)
 XPROP_WORK ?= $(CHECKS_WORK)/xprop
 
-xprop: $(CHECKS_CELLS)
+xprop: $(CHECKS_CELLS) $(LEVEL_DEFINE_FILE)
 	@python3 scripts/xprop.py --bench tb/own/xprop_tb.sv --work $(XPROP_WORK) \
-		--rtl $(XPROP_RTL_MODELS) $(XPROP_RTL) \
+		--rtl $(LEVEL_DEFINE_FILE) $(XPROP_RTL_MODELS) $(XPROP_RTL) \
 		--sim-rtl "$(call SIM_XPROP_RTL,$(XPROP_WORK)/rtl/files.f,$(XPROP_WORK)/rtl/cache)" \
-		$(if $(XPROP_NETLIST),--netlist $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $(XPROP_NETLIST) \
+		$(if $(XPROP_NETLIST),--netlist $(LEVEL_DEFINE_FILE) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $(XPROP_NETLIST) \
 		--sim-netlist "$(call SIM_XPROP_NETLIST,$(XPROP_WORK)/netlist/files.f,$(XPROP_WORK)/netlist/cache)")
 
 # RTL copies with one reset taken out, which must fail
@@ -131,13 +138,13 @@ slvt-cases:
 POWER_NETLIST ?= $(CHECKS_NETLIST)
 POWER_DEF ?= $(CHECKS_DEF)
 # Take the slow corner's parasitics of the last whole sign-off run when it exists
-POWER_SPEF ?= $(firstword $(wildcard build/signoff/whole/parasitics/SS.spef $(CHECKS_LAYOUT)/final.spef))
+POWER_SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/whole/parasitics/SS.spef $(CHECKS_LAYOUT)/final.spef))
 POWER_WORK ?= $(CHECKS_WORK)/idle_power
-POWER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(POWER_NETLIST) SDC_FILE=$(FLOW_SDC)
+POWER_ENV := PLATFORM_DIR=$(FLOW_PLATFORM) NETLIST=$(POWER_NETLIST) SDC_FILE=$(FLOW_SDC)
 
-idle-power: $(CHECKS_CELLS)
+idle-power: $(CHECKS_CELLS) $(LEVEL_DEFINE_FILE)
 	@$(POWER_ENV) python3 scripts/idle_power.py --def $(POWER_DEF) --spef "$(POWER_SPEF)" --work $(POWER_WORK) \
-		--files $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $(POWER_NETLIST) tb/dma_ref_model.sv tb/seginus_dma_tb.sv \
+		--files $(LEVEL_DEFINE_FILE) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $(POWER_NETLIST) tb/dma_ref_model.sv tb/seginus_dma_tb.sv \
 		tb/own/power_window.sv \
 		--sim-bench "$(SIM_POWER_BENCH)" --sim-activity "$(SIM_POWER_ACTIVITY)" --analysis "$(POWER_ANALYSIS)"
 
@@ -150,12 +157,13 @@ idle-power-cases:
 # Clock insertion delay and port register skew at the slow corner
 SKEW_LAYOUT ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.odb) $(CHECKS_LAYOUT)/6_place.odb)
 # Take the slow corner's parasitics of the last whole sign-off run on a routed layout, as idle-power does
-SKEW_SPEF ?= $(if $(wildcard $(CHECKS_LAYOUT)/final.odb),$(wildcard build/signoff/whole/parasitics/SS.spef))
+SKEW_SPEF ?= $(if $(wildcard $(CHECKS_LAYOUT)/final.odb),$(wildcard $(SIGNOFF_OUT)/whole/parasitics/SS.spef))
 SKEW_WORK ?= $(CHECKS_WORK)/port_skew
-SKEW_LIMITS := --limits signoff/$(FLOW_DESIGN).limits.toml
+LEVEL_LIMITS ?= signoff/$(FLOW_DESIGN).limits.toml
+SKEW_LIMITS := --limits $(LEVEL_LIMITS)
 
 port-skew:
-	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/port_skew.py --layout $(SKEW_LAYOUT) --spef "$(SKEW_SPEF)" \
+	@PLATFORM_DIR=$(FLOW_PLATFORM) python3 scripts/port_skew.py --layout $(SKEW_LAYOUT) --spef "$(SKEW_SPEF)" \
 		--sdc $(FLOW_SDC) --timer "$(PNR)" --threads $(THREADS) --report $(SKEW_WORK)/arrivals.rpt \
 		$(SKEW_LIMITS) --pending signoff/pending
 
