@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=idle +seed=2",
-      "+test=failover +seed=3",
+      "+test=failover,failover_all +seed=3,21",
       "+test=ack_race,duplicate_confirm,coalesced_confirm +seed=4,13,14",
       "+test=watermark_wrap,flush_boundary +seed=5,18",
       "+test=return_relink +seed=6",

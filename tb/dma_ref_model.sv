@@ -1,5 +1,10 @@
 // Replay engine reference model
 
+// Window count of the design under test, as the RTL takes it
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 package dma_ref_model_pkg;
 
   localparam int MAX_WINDOWS = 16;
@@ -87,7 +92,7 @@ package dma_ref_model_pkg;
     longint     ecc_corrected;
     longint     lines_poisoned;
 
-    function new(int window_count);
+    function new(int window_count = `DMA_WINDOWS);
       windows = window_count;
       errors = 0;
       first_error = "";
@@ -98,6 +103,8 @@ package dma_ref_model_pkg;
         offset_either[w] = 0;
       end
       core_reset();
+      if (windows < 2 || windows > 10)
+        error($sformatf("%0d windows, outside the 2 to 10 that the engine accepts", windows));
     endfunction
 
     function void error(string text);

@@ -2,11 +2,16 @@
 
 `timescale 1ns/1ps
 
+// Window count, from the level's design file as for the RTL
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 module seginus_dma_tb;
 
   import dma_ref_model_pkg::*;
 
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = `DMA_WINDOWS;
   localparam bit [15:0] ALL_WINDOWS = 16'((1 << WINDOWS) - 1);
 
   // Writes the engine can hold at once, by buffer size or by window size
@@ -166,6 +171,7 @@ module seginus_dma_tb;
   bit [15:0]          window_enable = '0;
   bit [15:0]          window_hold = '0;
   int                 bad_rate = 0;
+  int                 bad_window = -1;
   int                 pe_ready_rate = 1000;
   int                 ae_ready_rate = 1000;
   bit [WINDOWS-1:0]   link_ctl = '1;
@@ -204,6 +210,7 @@ module seginus_dma_tb;
   int                 recent_windows[$];
   longint             replayed_count[16];
   int                 stall_count = 0;
+  bit [15:0]          bad_windows_taken = '0;
   bit                 in_taken = 0;
   bit                 ack_taken[2] = '{0, 0};
   bit                 drop_acks = 0;
@@ -225,9 +232,13 @@ module seginus_dma_tb;
   bit [511:0]         ae_held_data;
   longint             failover_edge[16];
   bit                 failover_timing[16];
+  bit                 failover_contended[16];
+  bit                 pe_shown[16];
+  bit [15:0]          pe_shown_seq[16];
   int                 failover_worst = -1;
   int                 failover_measured = 0;
-  bit                 measure_failover = 0;
+  int                 first_line_window[$];
+  int                 first_line_latency[$];
   bit                 measure_fill = 0;
   longint             fill_cycles = 0;
   longint             full_cycles = 0;
@@ -266,6 +277,14 @@ module seginus_dma_tb;
       if (recent_windows[i] == w)
         waiting++;
     return model.held(w) - waiting;
+  endfunction
+
+  // The first write that window w must send again has been offered on the primary egress, so it was
+  // issued. A failover whose open writes are all still in the ingress has no re-issued line to time.
+  function automatic bit shown_on_primary(int w);
+    bit [15:0] first;
+    first = model.writes[model.replay_list[w][0]].seq;
+    return pe_shown[w] && 16'(pe_shown_seq[w] - first) < 16'h8000;
   endfunction
 
   // Core monitor
@@ -322,7 +341,8 @@ module seginus_dma_tb;
       if (link_up[w] === 1'b0 && core_active())
         if (model.link_low(w)) begin
           failover_edge[w] = cycle;
-          failover_timing[w] = measure_failover;
+          failover_timing[w] = (model.replay_list[w].size() != 0 && shown_on_primary(w));
+          failover_contended[w] = 0;
           primary_rx[w].delete();
           events_failover++;
         end
@@ -336,6 +356,8 @@ module seginus_dma_tb;
       previous_accept_edge = accept_edge;
       accept_edge = cycle;
       model.accept(in_header, in_data);
+      if (in_header[75:72] >= WINDOWS)
+        bad_windows_taken[in_header[75:72]] = 1'b1;
       recent_windows.push_back(in_header[75:72]);
       if (recent_windows.size() > PIPELINE_SLACK)
         void'(recent_windows.pop_front());
@@ -364,6 +386,10 @@ module seginus_dma_tb;
     pe_held = 0;
     if (pe_valid === 1'b1 && core_seen_ready) begin
       pe_seen = 1;
+      if (pe_header[75:72] < WINDOWS) begin
+        pe_shown[pe_header[75:72]] = 1;
+        pe_shown_seq[pe_header[75:72]] = pe_header[99:84];
+      end
       if (pe_ready === 1'b1) begin
         model.check_primary(pe_header, pe_data);
         if (!model.alternate[pe_header[75:72]] && link_up[pe_header[75:72]] === 1'b1 &&
@@ -389,16 +415,23 @@ module seginus_dma_tb;
         int latency;
         latency = int'(cycle - 1 - failover_edge[w]);
         failover_timing[w] = 0;
-        failover_measured++;
-        if (latency > failover_worst)
-          failover_worst = latency;
-        $display("[%0t] window %0d: first replayed line driven at edge %0d after the link-down sample",
-                 $realtime, w, latency);
-        if (latency > 14)
-          fail($sformatf("failover latency of window %0d is %0d edges, above 14", w, latency));
-        else if (latency != 11)
-          $display("[%0t] WARNING failover latency %0d differs from the 11 edges stated", $realtime,
-                   latency);
+        first_line_window.push_back(w);
+        first_line_latency.push_back(latency);
+        if (failover_contended[w])
+          $display("[%0t] window %0d: first replayed line driven at edge %0d after the link-down sample (%s)",
+                   $realtime, w, latency, "contended");
+        else begin
+          failover_measured++;
+          if (latency > failover_worst)
+            failover_worst = latency;
+          $display("[%0t] window %0d: first replayed line driven at edge %0d after the link-down sample",
+                   $realtime, w, latency);
+          if (latency > 14)
+            fail($sformatf("failover latency of window %0d is %0d edges, above 14", w, latency));
+          else if (latency != 11)
+            $display("[%0t] WARNING failover latency %0d differs from the 11 edges stated", $realtime,
+                     latency);
+        end
       end
       if (ae_ready === 1'b1) begin
         if (w < WINDOWS)
@@ -412,6 +445,21 @@ module seginus_dma_tb;
         ae_held_data = ae_data;
       end
     end
+
+    // Classify the failovers still waiting for their first line. A failover is timed only when its first
+    // line to send again was issued before the link-down sample (see shown_on_primary). It is contended when
+    // ae_ready is sampled low, or another window on its alternate path has a line left to send (in the
+    // model's replay list, so also one held in the alternate buffer), at any edge from the link-down sample
+    // up to the one that drives its first line. Contended failovers are checked like any other but stay out
+    // of failover_cycles.
+    for (int w = 0; w < WINDOWS; w++)
+      if (failover_timing[w] && !failover_contended[w]) begin
+        if (ae_ready !== 1'b1)
+          failover_contended[w] = 1;
+        for (int v = 0; v < WINDOWS; v++)
+          if (v != w && model.alternate[v] && model.replay_list[v].size() != 0)
+            failover_contended[w] = 1;
+      end
 
     // Acknowledgments
     ack_taken[0] = 0;
@@ -435,6 +483,7 @@ module seginus_dma_tb;
         primary_rx[w].delete();
         alternate_rx[w].delete();
         failover_timing[w] = 0;
+        pe_shown[w] = 0;
       end
       drop_acks = 1;
     end
@@ -449,7 +498,7 @@ module seginus_dma_tb;
       if (window_enable[i] && !window_hold[i])
         candidates.push_back(i);
     if (bad_rate > 0 && $urandom_range(999) < bad_rate)
-      w = $urandom_range(15, WINDOWS);
+      w = (bad_window >= 0) ? bad_window : $urandom_range(15, WINDOWS);
     else if (candidates.size() == 0)
       return;
     else if (rotate_windows)
@@ -1153,6 +1202,7 @@ module seginus_dma_tb;
   // Runs
 
   task automatic run_workload();
+    int window_start[WINDOWS];
     longint start_count;
     longint lines;
     int w;
@@ -1163,12 +1213,20 @@ module seginus_dma_tb;
     cycles(500);
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     start_count = accepted_count;
+    for (int i = 0; i < WINDOWS; i++)
+      window_start[i] = model.accepted[i];
     cycles(4000);
     lines = accepted_count - start_count;
     $display("[%0t] steady state: %0d lines accepted in 4000 cycles", $realtime, lines);
     $display("FIGURE lines_per_kcycle %0d", lines * 1000 / 4000);
     if (lines < 4000)
       fail($sformatf("throughput %0d lines in 4000 cycles, below one line per cycle", lines));
+
+    // Check that the load was spread over every window
+    for (int i = 0; i < WINDOWS; i++)
+      if (model.accepted[i] - window_start[i] < 2000 / WINDOWS)
+        fail($sformatf("workload: window %0d took %0d of the %0d lines", i, model.accepted[i] - window_start[i],
+                       lines));
 
     // Egress back-pressure, scattered acknowledgments and one window on its alternate path
     w = $urandom_range(WINDOWS - 1);
@@ -1354,12 +1412,13 @@ module seginus_dma_tb;
   endtask
 
   task automatic run_failover();
+    int measured_before;
     acks_normal();
     pe_ready_rate = 1000;
     ae_ready_rate = 1000;
     traffic(400, ALL_WINDOWS);
     cycles(200);
-    measure_failover = 1;
+    measured_before = failover_measured;
     for (int w = 0; w < WINDOWS; w++) begin
       int polls;
       $display("[%0t] failover of window %0d", $realtime, w);
@@ -1380,10 +1439,9 @@ module seginus_dma_tb;
       ack_pause[0][w] = 0;
       cycles(100);
     end
-    measure_failover = 0;
-    if (failover_measured != WINDOWS)
-      fail($sformatf("failover latency measured on %0d windows only", failover_measured));
-    $display("FIGURE failover_cycles %0d", failover_worst);
+    if (failover_measured - measured_before != WINDOWS)
+      fail($sformatf("uncontended failover latency measured on %0d windows only",
+                     failover_measured - measured_before));
 
     // Wrapped ranges: the first open slot after the wrap at every position, then large snapshots.
     // Stop at the first error, because a lost line leaves the window stuck on its alternate path.
@@ -1392,6 +1450,95 @@ module seginus_dma_tb;
       wrap_failover(slot % WINDOWS, slot);
     for (int round = 0; round < 4 * WINDOWS && total_errors() == 0; round++)
       wrap_failover(round % WINDOWS, -1);
+  endtask
+
+  // Every window fails over on one edge with writes to replay and ae_ready high. The reader starts from
+  // window 0 after a core reset and grants the next window above the last one, so the first lines must
+  // leave in window order, the i-th of them (from 1) at most 14 + i - 1 edges after the link-down sample.
+  task automatic failover_together(input string context_text, inout int worst);
+    int counts[WINDOWS];
+    int polls;
+    longint edge0;
+    acks_normal();
+    pe_ready_rate = 1000;
+    ae_ready_rate = 1000;
+    for (int w = 0; w < WINDOWS; w++) begin
+      ack_pause[0][w] = 1;
+      ack_pause[1][w] = 1;
+      primary_rx[w].delete();
+      counts[w] = $urandom_range(12, 4);
+      burst_writes(w, counts[w]);
+    end
+    for (int w = 0; w < WINDOWS; w++)
+      wait_received(w, counts[w], "failover_all");
+
+    // Drop every link so that all are first sampled low at edge0
+    first_line_window.delete();
+    first_line_latency.delete();
+    edge0 = cycle + 4;
+    while (cycle < edge0 - 1)
+      cycles(1);
+    link_ctl = '0;
+    cycles(2);
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (model.failovers[w] == 0 || failover_edge[w] != edge0)
+        fail($sformatf("failover_all: failover of window %0d taken at edge %0d, planned %0d", w, failover_edge[w],
+                       edge0));
+      if (model.replay_list[w].size() != counts[w])
+        fail($sformatf("failover_all: snapshot of %0d writes of window %0d, expected %0d",
+                       model.replay_list[w].size(), w, counts[w]));
+    end
+    polls = 0;
+    while (first_line_window.size() < WINDOWS && polls < 300) begin
+      cycles(1);
+      polls++;
+    end
+
+    // Check the order of the first lines and their bounds
+    begin
+      string text;
+      text = "";
+      foreach (first_line_window[i])
+        text = {text, $sformatf(" %0d@%0d", first_line_window[i], first_line_latency[i])};
+      $display("[%0t] %s: first lines (window@edge)%s", $realtime, context_text, text);
+    end
+    if (first_line_window.size() != WINDOWS)
+      fail($sformatf("failover_all: first lines of %0d of %0d windows within 300 cycles",
+                     first_line_window.size(), WINDOWS));
+    foreach (first_line_window[i]) begin
+      if (first_line_window[i] != i)
+        fail($sformatf("failover_all (%s): first line %0d is of window %0d, expected window %0d", context_text,
+                       i + 1, first_line_window[i], i));
+      if (first_line_latency[i] > 14 + i)
+        fail($sformatf("failover_all (%s): first line %0d (window %0d) at edge %0d, above %0d", context_text,
+                       i + 1, first_line_window[i], first_line_latency[i], 14 + i));
+      if (first_line_latency[i] > worst)
+        worst = first_line_latency[i];
+    end
+
+    // Send the rest, confirm it on the alternate stream and bring every window back
+    for (int w = 0; w < WINDOWS; w++)
+      return_window(w);
+    ack_pause[0] = '0;
+  endtask
+
+  task automatic run_failover_all();
+    int worst;
+    bit [3:0] generation_before;
+    worst = -1;
+    $display("[%0t] every window fails over on one edge after the reset of the run", $realtime);
+    failover_together("after the reset of the run", worst);
+
+    // Repeat after a core reset alone, which must bring the reader back to window 0
+    generation_before = model.generation;
+    pulse_core_reset();
+    wait_core_ready("failover_all: core reset");
+    for (int i = 0; i < WINDOWS; i++)
+      model.set_offset(i, committed_offset[i]);
+    expect_generation(generation_before + 4'd1, "failover_all: core reset");
+    $display("[%0t] every window fails over on one edge after a core reset alone", $realtime);
+    failover_together("after a core reset alone", worst);
+    $display("FIGURE contended_failover_cycles %0d", worst);
   endtask
 
   // The oldest write of window w becomes releasable around the edge that fails the window over
@@ -1722,13 +1869,13 @@ module seginus_dma_tb;
     int base;
     acks_normal();
 
-    // Empty snapshots, from sequence 0 on each window first
+    // Empty snapshots, from sequence 0 on three windows first, then again on the first two of them
     base = $urandom_range(WINDOWS - 1);
     empty_snapshot(base, -3, -2);
     empty_snapshot((base + 1) % WINDOWS, -3, -2, 3);
     empty_snapshot((base + 2) % WINDOWS, -2, -3);
-    empty_snapshot((base + 3) % WINDOWS, -2, -1);
-    empty_snapshot((base + 4) % WINDOWS, -1, -2);
+    empty_snapshot(base, -2, -1);
+    empty_snapshot((base + 1) % WINDOWS, -1, -2);
 
     traffic(700, ALL_WINDOWS);
     cycles(300);
@@ -1819,7 +1966,9 @@ module seginus_dma_tb;
       polls++;
     end
 
-    // Check that the write at the issue stage finds its window or a bank full
+    // Check that the write at the issue stage finds its window or the buffer full. With no read in flight
+    // a write takes the bank with more free lines, so one bank runs out only together with the other, and
+    // a lost line shows as a stop below 512.
     waiting = blocked_window();
     lines = model.open_total() - PIPELINE_SLACK;
     if (stall_count < 200)
@@ -1829,8 +1978,8 @@ module seginus_dma_tb;
     else if (issued(waiting) == WINDOW_SLOTS)
       $display("[%0t] %s: the ingress stops at %0d issued writes, window %0d full", $realtime, text, lines,
                waiting);
-    else if (lines >= BANK_LINES && lines <= BUFFER_LINES)
-      $display("[%0t] %s: the ingress stops at %0d issued writes, a bank full", $realtime, text, lines);
+    else if (lines == BUFFER_LINES)
+      $display("[%0t] %s: the ingress stops at %0d issued writes, both banks full", $realtime, text, lines);
     else
       fail($sformatf("%s: the ingress stops at %0d issued writes, window %0d at the issue stage holding %0d",
                      text, lines, waiting, issued(waiting)));
@@ -1877,12 +2026,127 @@ module seginus_dma_tb;
     window_hold[w] = 0;
   endtask
 
+  // Confirm eight writes of every window in turn, one window per edge, with the buffer held full. A window
+  // releases at most one line per cycle, so with at most eight windows each one still holds a confirmed
+  // line at its oldest when its next confirm lands, and every window offers a release on the same edges.
+  task automatic coalesced_burst();
+    int depth;
+    int rounds;
+    int lines;
+    int polls;
+    int most;
+    longint edge0;
+    longint taken_before;
+    longint results_before[3];
+
+    // Fill every window evenly until the ingress stops
+    ack_auto[0] = 0;
+    ack_auto[1] = 0;
+    rotate_windows = 1;
+    traffic(1000, ALL_WINDOWS);
+    polls = 0;
+    while (stall_count < 100 && polls < 5000) begin
+      cycles(1);
+      polls++;
+    end
+    if (stall_count < 100) begin
+      fail($sformatf("coalesced_burst: the ingress never stopped, %0d writes unconfirmed", model.open_total()));
+      return;
+    end
+    cycles(20);
+
+    // Confirm from the oldest received line of each window, as deep as the shallowest window allows
+    depth = WINDOW_SLOTS;
+    for (int w = 0; w < WINDOWS; w++)
+      if (primary_rx[w].size() < depth)
+        depth = primary_rx[w].size();
+    rounds = depth / 8;
+    lines = 8 * rounds * WINDOWS;
+    edge0 = cycle + 4;
+    for (int round = 0; round < rounds; round++)
+      for (int w = 0; w < WINDOWS; w++) begin
+        received_t first;
+        bit [63:0] value;
+        first = primary_rx[w][8 * round];
+        if (primary_rx[w][8 * round + 7].seq != first.seq + 16'd7)
+          fail($sformatf("coalesced_burst: window %0d received sequences %0d and %0d eight lines apart", w,
+                         first.seq, primary_rx[w][8 * round + 7].seq));
+        value = '0;
+        value[15:0] = first.seq;
+        value[23:16] = 8'hFF;
+        value[31:28] = 4'(w);
+        value[39:32] = first.epoch;
+        value[43:40] = first.generation;
+        schedule_ack(edge0 + round * WINDOWS + w, 0, value);
+      end
+    for (int w = 0; w < WINDOWS; w++)
+      repeat (8 * rounds)
+        void'(primary_rx[w].pop_front());
+
+    // Count the windows that must hold a confirmed line on one edge: confirms land two edges after they are
+    // sampled, and a window releases at most one line per cycle from its first confirm on
+    most = 0;
+    for (longint t = edge0 + 2; t < edge0 + 2 + rounds * WINDOWS; t++) begin
+      int holding;
+      holding = 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        longint landed;
+        longint released;
+        landed = (t >= edge0 + 2 + w) ? (t - edge0 - 2 - w) / WINDOWS + 1 : 0;
+        if (landed > rounds)
+          landed = rounds;
+        released = (landed > 0) ? t - edge0 - 2 - w : 0;
+        if (8 * landed > released)
+          holding++;
+      end
+      if (holding > most)
+        most = holding;
+    end
+
+    // Check that every confirm is taken and the freed lines take new writes
+    results_before = ack_results;
+    taken_before = accepted_count;
+    polls = 0;
+    while (accepted_count - taken_before < lines && polls < 4 * lines + 500) begin
+      cycles(1);
+      polls++;
+    end
+    $display("[%0t] coalesced_burst: %0d confirms of eight over %0d windows, %0d releasing on one edge",
+             $realtime, rounds * WINDOWS, WINDOWS, most);
+    $display("[%0t] coalesced_burst: %0d writes taken in %0d cycles behind %0d confirmed lines", $realtime,
+             accepted_count - taken_before, polls, lines);
+    if (rounds == 0)
+      fail($sformatf("coalesced_burst: a window holds only %0d received lines", depth));
+    if (most != WINDOWS)
+      fail($sformatf("coalesced_burst: only %0d of %0d windows release on one edge", most, WINDOWS));
+    if (ack_results[ACK_TAKEN] - results_before[ACK_TAKEN] != rounds * WINDOWS ||
+        ack_results[ACK_DROPPED] != results_before[ACK_DROPPED] ||
+        ack_results[ACK_UNSURE] != results_before[ACK_UNSURE])
+      fail($sformatf("coalesced_burst: %0d of %0d confirms taken", ack_results[ACK_TAKEN] -
+                     results_before[ACK_TAKEN], rounds * WINDOWS));
+    if (accepted_count - taken_before < lines)
+      fail($sformatf("coalesced_burst: %0d lines confirmed and only %0d writes taken after them", lines,
+                     accepted_count - taken_before));
+
+    // Release everything
+    ingress_on = 0;
+    rotate_windows = 0;
+    ack_auto[0] = 1;
+    ack_auto[1] = 1;
+    while (in_valid === 1'b1 || model.open_total() != 0)
+      cycles(1);
+    cycles(20);
+  endtask
+
   task automatic run_dense_reclaim();
     acks_normal();
 
     // Capacity of the buffer and of one window
     fill_check(ALL_WINDOWS, "all windows");
     fill_check(16'h1 << $urandom_range(WINDOWS - 1), "one window");
+
+    // Every window releasing at once
+    coalesced_burst();
 
     ack_scatter[0] = 1;
     ack_scatter[1] = 1;
@@ -1920,6 +2184,9 @@ module seginus_dma_tb;
     acks_normal();
     for (int w = 0; w < WINDOWS; w++)
       full_window_alone(w);
+
+    // The capacity is still whole, so no line was lost
+    fill_check(ALL_WINDOWS, "all windows at the end");
   endtask
 
   // Full-rate ingress while windows fail over
@@ -2006,6 +2273,12 @@ module seginus_dma_tb;
     ahb_expect(REG_COMMIT, 32'h0, '1, "COMMIT");
     ahb_expect(REG_PATH, 32'h0, '1, "PATH");
     ahb_expect(REG_RETURN, 32'h0, '1, "RETURN");
+
+    // RETURN bits above the last window are not kept and move no window
+    ahb_write(REG_RETURN, ~32'(ALL_WINDOWS));
+    ahb_expect(REG_RETURN, 32'h0, '1, "RETURN after writing the bits above the windows");
+    ahb_expect(REG_PATH, 32'h0, '1, "PATH after writing RETURN above the windows");
+
     for (int i = 0; i < 16; i++) begin
       bit [31:0] data;
       int word;
@@ -2015,6 +2288,16 @@ module seginus_dma_tb;
       staged_offset[word / 2][32 * (word % 2) +: 32] = data;
       if (value !== data)
         fail($sformatf("back-to-back read returned %h after writing %h", value, data));
+    end
+
+    // Then every OFFSET word once, since the random picks miss some at eight windows
+    for (int word = 0; word < 2 * WINDOWS; word++) begin
+      bit [31:0] data;
+      data = $urandom;
+      ahb_write_then_read(REG_OFFSET + 12'(4 * word), data, value);
+      staged_offset[word / 2][32 * (word % 2) +: 32] = data;
+      if (value !== data)
+        fail($sformatf("back-to-back read of OFFSET word %0d returned %h after writing %h", word, value, data));
     end
     for (int i = 0; i < WINDOWS; i++) begin
       ahb_expect(REG_OFFSET + 12'(8 * i), staged_offset[i][31:0], '1, "OFFSET_LO");
@@ -2026,6 +2309,12 @@ module seginus_dma_tb;
     ahb_expect(12'h01C, 32'h0, '1, "unlisted 0x01C");
     ahb_write(REG_OFFSET + 12'(8 * WINDOWS), 32'hFFFF_FFFF);
     ahb_expect(REG_OFFSET + 12'(8 * WINDOWS), 32'h0, '1, "OFFSET beyond WINDOWS");
+
+    // Every word of the offset range above the last window
+    for (int address = 'h100 + 8 * WINDOWS; address < 'h200; address += 4) begin
+      ahb_write(12'(address), 32'hFFFF_FFFF);
+      ahb_expect(12'(address), 32'h0, '1, $sformatf("unlisted 0x%03h above the windows", address));
+    end
     ahb_write(12'hFFC, 32'hFFFF_FFFF);
     ahb_expect(12'hFFC, 32'h0, '1, "unlisted 0xFFC");
 
@@ -2054,6 +2343,20 @@ module seginus_dma_tb;
     cycles(400);
     bad_rate = 0;
     ingress_on = 0;
+
+    // Then one write to each window number from WINDOWS to 15
+    begin
+      longint bad_before;
+      bad_before = model.bad_writes;
+      for (int i = WINDOWS; i < 16; i++)
+        bad_write_now(i);
+      if (model.bad_writes - bad_before != 16 - WINDOWS)
+        fail($sformatf("%0d bad writes taken for the %0d window numbers from %0d to 15",
+                       model.bad_writes - bad_before, 16 - WINDOWS, WINDOWS));
+      if (bad_windows_taken != 16'(~ALL_WINDOWS))
+        fail($sformatf("bad writes taken for window numbers %b, expected %b", bad_windows_taken,
+                       16'(~ALL_WINDOWS)));
+    end
     cycles(50);
     hcycles(30);
     ahb_expect(REG_BAD_WRITES, 32'(model.bad_writes), '1, "BAD_WRITES");
@@ -2072,6 +2375,24 @@ module seginus_dma_tb;
     hcycles(3);
     if (irq !== 1'b0)
       fail("irq stays high after IRQ_STATUS was cleared");
+
+    // One acknowledgment to each window number from WINDOWS to 15, each dropped and counted
+    begin
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      ack_auto[0] = 0;
+      ack_auto[1] = 0;
+      settled_read(REG_ACKS_DROPPED, dropped_before);
+      for (int i = WINDOWS; i < 16; i++)
+        schedule_ack(cycle + 3 + i, i % 2, ack_word(i, 16'd0, 8'hFF, 0));
+      settled_read(REG_ACKS_DROPPED, dropped_after);
+      if (dropped_after - dropped_before != 32'(16 - WINDOWS))
+        fail($sformatf("ACKS_DROPPED rose by %0d after acknowledgments to the %0d window numbers from %0d to 15",
+                       dropped_after - dropped_before, 16 - WINDOWS, WINDOWS));
+      ahb_write(REG_IRQ_STATUS, 32'h2);
+      ack_auto[0] = 1;
+      ack_auto[1] = 1;
+    end
 
     // Translation uses the committed set only
     for (int i = 0; i < WINDOWS; i++)
@@ -2643,8 +2964,9 @@ module seginus_dma_tb;
       bit [15:0] first_b;
       int polls;
       longint edge0;
-      a = round % WINDOWS;
-      b = (round + 1) % WINDOWS;
+      // The third pair wraps, so that b lies below a
+      a = (round == 2) ? WINDOWS - 1 : round % WINDOWS;
+      b = (a + 1) % WINDOWS;
 
       // Start with every line free, so that the banks alternate in the order of issue
       settle_window(a);
@@ -2692,7 +3014,8 @@ module seginus_dma_tb;
       return_window(b);
     end
 
-    // Round-robin per bank: window 1 waits behind at most one grant to each other window
+    // Round-robin per bank: window 1 waits behind at most one grant to each other window. Only windows 0
+    // to 2 hold lines here, so the bound does not grow with the window count.
     if (total_errors() == 0) begin
       int alone;
       int shared;
@@ -2700,20 +3023,21 @@ module seginus_dma_tb;
       release_latency(1, shared);
       $display("[%0t] window 1 issues %0d cycles after its confirm alone, %0d beside a run of window 0",
                $realtime, alone, shared);
-      if (shared > alone + WINDOWS)
+      if (shared > alone + 3)
         fail($sformatf("bank_collision: window 1 waits %0d cycles for its release beside window 0, %0d alone",
                        shared, alone));
     end
 
-    // Fill every window to 128 at once, which needs about 192 free lines in each bank
+    // Fill every window at once to its share of the capacity. At three windows that is 128 each and about
+    // 192 lines in each bank, at eight it is 64 each and every line of both banks.
     for (int w = 0; w < WINDOWS; w++)
       settle_window(w);
     wait_nothing_open("bank_collision");
     cycles(40);
-    $display("[%0t] every window filled at once", $realtime);
+    $display("[%0t] every window filled at once with %0d writes", $realtime, CAPACITY / WINDOWS);
     for (int w = 0; w < WINDOWS; w++) begin
       ack_pause[0][w] = 1;
-      burst_writes(w, WINDOW_SLOTS);
+      burst_writes(w, CAPACITY / WINDOWS);
     end
     for (int w = 0; w < WINDOWS; w++)
       ack_pause[0][w] = 0;
@@ -2731,16 +3055,18 @@ module seginus_dma_tb;
       fail($sformatf("%s: a write on offer was never taken", context_text));
   endtask
 
-  // Offer one bad-window write
-  task automatic bad_write_now();
+  // Offer one bad-window write, to window w or to a random one
+  task automatic bad_write_now(input int w = -1);
     bit [15:0] previous_enable;
     previous_enable = window_enable;
     window_enable = '0;
     bad_rate = 1000;
+    bad_window = w;
     wait_ingress_idle("bad write");
     @(negedge clk);
     next_write();
     bad_rate = 0;
+    bad_window = -1;
     window_enable = previous_enable;
     wait_ingress_idle("bad write");
   endtask
@@ -3196,7 +3522,8 @@ module seginus_dma_tb;
     if (model.ecc_corrected < ECC_COUNT_TARGET)
       fail($sformatf("ecc_count: %0d lanes corrected in %0d cycles", model.ecc_corrected, cycle - start_cycle));
     else if (rate < 950)
-      fail($sformatf("ecc_count: three windows on their alternate paths send %0d lines per kcycle", rate));
+      fail($sformatf("ecc_count: %0d windows on their alternate paths send %0d lines per kcycle", WINDOWS,
+                     rate));
     error_every_lane = 0;
     rotate_windows = 0;
     for (int w = 0; w < WINDOWS; w++)
@@ -3225,7 +3552,6 @@ module seginus_dma_tb;
     ack_pause[0] = '0;
     ack_pause[1] = '0;
     junk_acks = 0;
-    measure_failover = 0;
     measure_fill = 0;
     scheduled_cycle.delete();
     scheduled_stream.delete();
@@ -3348,6 +3674,7 @@ module seginus_dma_tb;
         "workload": run_workload();
         "idle": run_idle();
         "failover": run_failover();
+        "failover_all": run_failover_all();
         "ack_race": run_ack_race();
         "watermark_wrap": run_watermark_wrap();
         "return_relink": run_return_relink();
@@ -3382,6 +3709,8 @@ module seginus_dma_tb;
                (test_errors == 0) ? "passes" : $sformatf("fails with %0d errors", test_errors));
     end
 
+    if (failover_measured > 0)
+      $display("FIGURE failover_cycles %0d", failover_worst);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else

@@ -12,19 +12,31 @@ TB_FILES := $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 TB_BINARY := $(TB_BUILD)/verilator/$(TB_TOP)
 TB_FILELIST := $(TB_BUILD)/sim/files.f
 
+# Macros of the level, NAME or NAME=VALUE (DMA_WINDOWS=8 for seginus_dma_w8); none for the base
+TB_DEFINES ?=
+TB_DEFINES_STAMP := $(TB_BUILD)/defines.txt
+
 VERILATOR ?= verilator
 VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: sim-verilator sim
+.PHONY: sim-verilator sim tb-defines
+
+# Rewrite the stamp only when the macros change, so that a build folder never mixes two levels
+tb-defines:
+
+$(TB_DEFINES_STAMP): tb-defines
+	@mkdir -p $(@D)
+	@echo '$(TB_DEFINES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Build the bench as the sign-off bench check does
-$(TB_BINARY): $(TB_FILES)
+$(TB_BINARY): $(TB_FILES) $(TB_DEFINES_STAMP)
 	mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) -j $(TB_THREADS) --top-module $(TB_TOP) -Mdir $(@D) -o $(TB_TOP) $(TB_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) -j $(TB_THREADS) $(addprefix -D,$(TB_DEFINES)) --top-module $(TB_TOP) -Mdir $(@D) -o $(TB_TOP) $(TB_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-$(TB_FILELIST): $(TB_FILES)
+$(TB_FILELIST): $(TB_FILES) $(TB_DEFINES_STAMP)
 	mkdir -p $(@D)
-	printf '%s\n' $(TB_FILES) > $@
+	printf '%s\n' $(addprefix +define+,$(TB_DEFINES)) $(TB_FILES) > $@
 
 # Run every entry of the run list; a run passes when its last bench line is BENCH PASS
 define TB_CHECK_RUN

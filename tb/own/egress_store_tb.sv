@@ -2,10 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Window count, from the level's design file as for the RTL
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 module egress_store_tb;
 
   localparam real CLK_PERIOD = 0.888;
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = `DMA_WINDOWS;
 
   // Edges from read_valid to the alternate store: the syndrome and correction stages
   localparam int DECODE_STAGES = 2;

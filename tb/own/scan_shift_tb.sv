@@ -2,10 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Window count, from the level's design file as for the RTL
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = `DMA_WINDOWS;
   localparam real PERIOD = 10.0;
 
   // Ports

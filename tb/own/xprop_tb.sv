@@ -2,9 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Window count, from the level's design file as for the RTL
+`ifndef DMA_WINDOWS
+`define DMA_WINDOWS 3
+`endif
+
 module xprop_tb;
 
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = `DMA_WINDOWS;
   localparam real CLK_PERIOD = 0.888;
   localparam real HCLK_PERIOD = 2.5;
   localparam int CORE_OUTPUTS = 5;
