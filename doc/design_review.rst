@@ -16,6 +16,10 @@ the sign-off configuration and the layout picture) before the kit-update ECO.
 Item R25 comes from a review of release 1.0 for its cell count, and R26 from
 the kit-update measurement of release 1.1.
 
+Items W1 to W4 come from a check of the plan for the eight-window derivative
+``seginus_dma_w8`` before its outline is frozen, and D1 covers the derivative
+as a whole.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -281,3 +285,58 @@ the kit-update measurement of release 1.1.
        the RTL in the whole runs; ``make eco-measure``
        (``measure-i2``, ``measure-j3``); runs ``route-j1`` to ``route-j3``
        (*Ready-port margin*)
+   * - W1
+     - Built flat at eight windows, the derivative may need more memory in
+       sign-off than the machine has, and the split into two levels would then
+       come after the outline is frozen.
+     - Serious
+     - The split is decided before the outline is frozen, from two
+       measurements. Two levels are built if the synthesized count on the
+       updated kit is more than about 110,000 cells, or if the peak memory of
+       sign-off's ``slack``, ``ir`` and ``gatesim`` groups with four jobs on
+       the first routed flat layout is more than 40 GB.
+     - The run records of ``synth-w8a`` (105,514 cells) and ``mem-w8a`` and
+       ``mem-w8b``, with the decision (*Eight-window derivative, first pass*)
+   * - W2
+     - With every window failing over at one edge, the reader serves the
+       windows in turn, and the last one's first line comes later than the
+       failover latency figure allows.
+     - Serious
+     - The bound of 14 edges is stated for an uncontended failover (one
+       window fails over, the alternate egress is ready, no other window on
+       its alternate path has a line to send). The k-th of k contending
+       windows gets its first line at most k - 1 edges later. The reader's
+       round-robin grants the lowest index above its last grant and starts at
+       window 0 after a core reset. The testbench's failover figure counts
+       uncontended failovers only.
+     - ``failover_all`` at eight windows (every link dropped at one edge,
+       contended bound and order asserted); the failover figure of the
+       derivative's sign-off
+   * - W3
+     - The plan's text for the derivative freed a reclaim offer that the bank
+       arbiter had turned down, so its line would never come back.
+     - Minor
+     - Already prevented in the design (R17), and the specification states
+       it: a window's oldest sequence advances only on a grant, and each bank
+       has a round-robin arbiter. The reclaim arbitration must stay in one
+       cycle at eight windows, so that a window can still release a line in
+       every cycle.
+     - ``dense_reclaim`` at eight windows (buffer near full, dense coalesced
+       acknowledgments)
+   * - W4
+     - The derivative shares the RTL with the released base, so a change made
+       for eight windows could move the netlist or layout of release 1.2.
+     - Minor
+     - Code for the count goes into generate branches on ``WINDOWS``, and the
+       branch that 3 takes keeps the base's text. The build compares the
+       rebuilt base netlist and both base DEFs with those of release 1.2.
+     - That comparison, ``make base-compare`` (``base-r13``)
+   * - D1
+     - The derivative is a new level, with its own outline, netlist and
+       layout on the updated kit, and none of the base's sign-off carries
+       over to it.
+     - Serious
+     - The derivative is signed off at every target of the specification on
+       its own routed database, and the own checks run on that database.
+     - Whole sign-off runs of the level, the first in ``whole-w8a``; the own
+       checks on its routed database

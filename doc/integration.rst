@@ -6,9 +6,11 @@ times in all. Each copy is the same hardened block built with ``WINDOWS`` = 3.
 It is handed over in two databases of one design: ``seginus_dma``, signed off
 on the frozen kit, and ``seginus_dma_eco``, the same design after the late kit
 update, signed off on the updated kit. Use the ECO level's views with the
-updated kit. This page gives what you need to place and connect a copy. The
-ports, formats and registers are in *Seginus-dma interface*, and the
-floorplan and budgets are derived in *Seginus-dma specification*.
+updated kit. A third level with eight windows, ``seginus_dma_w8``, will be
+handed over later (see Eight-window derivative). This page gives what you
+need to place and connect a copy. The ports, formats and registers are in
+*Seginus-dma interface*, and the floorplan and budgets are derived in
+*Seginus-dma specification*.
 
 Block view
 ----------
@@ -192,3 +194,43 @@ off:
 - The bench leaves one of 30 mutants alive on each level; it is listed as a
   weakness in *Design review*, finding R22: a window clock gate's test
   enable held at 1 changes no register that the bench can see.
+
+Eight-window derivative
+-----------------------
+
+``seginus_dma_w8`` is the same block built with ``WINDOWS`` = 8, so that up
+to eight destination hosts can hold writes in flight at once. It is a level
+of its own, laid out on the updated kit from synthesis on, and needs no
+ECO. It has not been signed off yet, and the base levels above do not change
+with it.
+
+What changes for you:
+
+- ``link_up`` is ``link_up[7:0]`` on the east edge, one bit per window, so the
+  east edge has 1,424 pins against the base's 1,419. Every other port is as
+  in the base.
+- The crossbar and software use windows 0 to 7. Window fields of 8 to 15 in a
+  write or an acknowledgment are dropped (*Seginus-dma interface*, section
+  Eight windows). ``ID`` reads 0x5E610108, and the offsets of the eight
+  windows are at 0x100 to 0x13C.
+- The outline is larger and has its own pin positions, although the pins
+  keep the base's order on each edge. The die is 216.486 x 280.800 um
+  (60,789 um²) with a core of 212.166 x 276.480 um, frozen with the
+  derivative's RTL (run ``route-w8a``). ``make w8-finish`` writes the pin
+  order with the layout.
+- With several windows failing over at one edge, the first replayed line of
+  the k-th window served can come up to k - 1 cycles after the 14-cycle
+  bound (*Seginus-dma interface*, section Failover).
+
+What stays as in the base: the clocks (``clk`` at 1.125 GHz, ``hclk`` at
+400 MHz, asynchronous), the port budgets, the modes ``func`` and ``shift``,
+the resets and their minimum lengths, the reset generation, the 16 scan
+chains of ``SDFH`` flops, the layers (signals on M1 to M7, supplies on M8 and
+M9) and the bump pattern on a 50 um pitch per rail.
+
+The views to be handed over with its release are those of the base levels: the GDS, the abstract
+(LEF), the netlist, the parasitics (SPEF) and a timing model (Liberty) for SS
+and for FF, the constraints of both modes and the pin order by edge. Its
+parasitics and timing models are extracted with the updated rules, so use
+them with the updated kit. Its insertion delays, power and IR drop are
+measured in its own sign-off and are not given here.

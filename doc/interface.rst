@@ -7,8 +7,11 @@ egress at its east edge. It keeps every write in its replay buffer until the
 destination confirms or flushes it. When a window's link goes down, the engine
 sends every write of that window that is still open again, in sequence order,
 on the alternate egress. This page gives what you see at the ports and in the
-registers. The sizes follow the parameter ``WINDOWS`` (planned 8, accepted 2
-to 10); the tables below show ``WINDOWS`` = 8 where a width depends on it.
+registers. The sizes follow the parameter ``WINDOWS`` (accepted 2 to 10).
+The released block ``seginus_dma`` has ``WINDOWS`` = 3, and the derivative
+``seginus_dma_w8`` has 8. Widths that depend on it are written with
+``WINDOWS``, and section Eight windows gives their values for the
+derivative.
 
 Clocks and resets
 -----------------
@@ -94,9 +97,12 @@ header and data only after acceptance. ``in_ready`` may fall while
      - ``tag``
      - Carried to the egress header unchanged.
 
-A write whose ``window`` is ``WINDOWS`` or more is accepted, dropped, counted
-in ``BAD_WRITES`` and flagged in ``IRQ_STATUS.BAD_WRITE``. Nothing is sent for
-it.
+A write whose ``window`` is ``WINDOWS`` or more (8 to 15 at eight windows) is
+accepted, counted in ``LINES_IN``, and dropped in its issue cycle, whatever
+the state of the windows, the replay buffer and the primary egress buffer. It
+takes no sequence number, slot or line, so it never holds up the writes behind
+it. It is counted in ``BAD_WRITES`` and flagged in ``IRQ_STATUS.BAD_WRITE``,
+and nothing is sent for it.
 
 Each window numbers its writes with a 16-bit sequence that starts at 0 after a
 core reset and grows by one for each accepted write of that window, wrapping
@@ -284,7 +290,8 @@ Link state (east edge)
 ----------------------
 
 ``link_up[WINDOWS-1:0]`` gives the state of each window's primary link, high
-while the link is up. It is sampled on every rising edge of ``clk``.
+while the link is up. It is sampled on every rising edge of ``clk``. The
+derivative has ``link_up[7:0]``, and ``seginus_dma`` has ``link_up[2:0]``.
 
 Failover
 --------
@@ -305,17 +312,31 @@ egress; they are also part of the snapshot and are sent again.
 
 Failover latency counts rising edges of ``clk`` from the edge at which
 ``link_up[w]`` is first sampled low (edge 0) to the edge at which ``ae_valid``
-is first driven high with the window's first re-issued line. Without other
-traffic on the alternate egress and with ``ae_ready`` high, that edge is
-edge 11, within the bound of 14.
+is first driven high with the window's first re-issued line. The bound of 14
+edges is for an uncontended failover: one window fails over, the alternate
+egress is ready (``ae_ready`` high from edge 0 to the first line), and no
+other window on its alternate path has a line to send, counting a line already
+held in the alternate egress buffer. ``ae_valid`` then rises with the first
+line at edge 11.
 
 The alternate reader sends at most one line per cycle over all windows on
-their alternate paths and serves them in turn. It comes back to one window at
-most every third cycle, so a single window on its alternate path drains at one
-line per three cycles.
+their alternate paths and serves them in round-robin order. It takes the
+lowest window index above the window that it served last, and after the
+highest index it wraps round to window 0. After a core reset it starts at
+window 0. It
+comes back to one window at most every third cycle, so a single window on its
+alternate path drains at one line per three cycles.
+
+When k windows fail over at the same edge with ``ae_ready`` high, the reader
+serves them in turn, so the window served k-th drives its first re-issued line
+at most k - 1 edges after the uncontended bound, that is at most 14 + k - 1
+edges after edge 0. A window that was already on its alternate path with a
+line to send counts among the k. With all eight windows of the derivative
+failing over at one edge, the last of them sends its first line by edge 21.
 
 Order: within a window, lines on the alternate egress are in sequence order.
-Across windows the order is free.
+Across windows the order is free, except that the first lines of windows
+that fail over at the same edge leave in the reader's round-robin order.
 
 A window returns to its primary path only when software writes its bit in
 ``RETURN``. The request waits until the window's link is up (``link_up[w]``
@@ -477,6 +498,38 @@ alike.
 ``irq`` is driven from a flop and is high while any enabled ``IRQ_STATUS``
 bit is set. ``irq`` and the ``IRQ_STATUS`` bits are in the fabric domain and
 are cleared by a fabric reset.
+
+Eight windows
+~~~~~~~~~~~~~
+
+In the derivative ``seginus_dma_w8`` every per-window register and field
+extends to windows 0 to 7 as below. The counters, ``STATUS``, ``COMMIT`` and
+the interrupt registers have no per-window part and do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or field
+     - At eight windows
+   * - ``ID``, bits 7:0
+     - 0x08, so ``ID`` reads 0x5E610108.
+   * - ``RETURN``, ``PATH``
+     - Bits 7:0, one per window. Bits 31:8 read 0, and writing them has no
+       effect.
+   * - ``OFFSET_LO[w]``, ``OFFSET_HI[w]``
+     - 0x100 to 0x13C, from ``OFFSET_LO[0]`` to ``OFFSET_HI[7]``.
+   * - Ingress header ``window`` (bits 75:72)
+     - 0 to 7 are taken. 8 to 15 are dropped as given in Write ingress.
+   * - Acknowledgment ``window`` (bits 31:28)
+     - 0 to 7 are taken. 8 to 15 are dropped and counted in
+       ``ACKS_DROPPED``.
+   * - ``link_up``
+     - ``link_up[7:0]``.
+
+The whole map fits in ``haddr[11:0]`` (0x000 to 0xFFF). The offsets are
+decoded in 0x100 to 0x1FF, window w at 0x100 + 8w, which has room for 32
+windows. At eight windows 0x140 to 0x1FF hold no register, so they read 0
+and ignore writes like every unlisted address.
 
 Resets
 ------
