@@ -15,7 +15,8 @@ It contains 20 SRAM macros and about 80,000 placed cells. The size parameter
 is ``WINDOWS``, the number of destination windows, planned at 8, accepted from
 2 to 10 and set to 3 after the first synthesis (see Size and area). It sets how many destination hosts can hold
 writes in flight at once. The engine's rate of one line per cycle does not
-depend on it.
+depend on it. A derivative level, ``seginus_dma_w8``, is built from the same
+sources with ``WINDOWS`` = 8 (see Eight-window derivative).
 
 What you see at the ports and in the registers is given in *Seginus-dma
 interface*. This page refers to that document by section and does not repeat
@@ -220,6 +221,13 @@ sampled low, to the edge that first drives ``ae_valid`` high with the first
 re-issued line. The path uses 11 of the 14 edges that the specification
 allows.
 
+The bound of 14 edges holds for an uncontended failover: one window fails
+over, the alternate egress is ready (``ae_ready`` high from edge 0 to the
+first line), and no other window on its alternate path has a line to send,
+counting a line already held in the alternate egress buffer. Windows that
+contend for the reader are served in turn, as described under Alternate
+reader.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 55 35
@@ -292,6 +300,24 @@ reader pointer only at edge 4. The reader starts a pick only while
 free entries beyond the reads already in flight. With ``ae_ready`` low for
 long, the reader stops, and the 16-entry buffer holds every read that was
 already started.
+
+The turn is kept by a round-robin arbiter (``dma_ctrl_arbiter``) in the window
+select ahead of edge 2. Among the windows that are on their alternate path or
+failing over, have work and were not picked in the two cycles before, it
+grants the lowest window index above the window that it granted last. When
+there is none above, it grants the lowest index that asks. After a core reset
+it starts at window 0.
+
+When k windows fail over at the same edge with the alternate egress ready, the
+arbiter selects each of them once, in that order, before it selects any of
+them again. The window served k-th therefore drives its first re-issued line
+at most k - 1 edges after the uncontended bound, that is at most 14 + k - 1
+edges after edge 0 (21 edges when all eight windows of the derivative fail
+over). A window that is already on its alternate path with a line to send
+takes a turn in the same way and counts among the k. The testbench's
+``failover_cycles`` figure counts uncontended failovers only. Its run
+``failover_all`` drops every window's link at one edge and asserts the
+contended bound and the order of the first lines.
 
 Protocol rules fixed by model checking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,7 +594,7 @@ logic that uses them. That order is the pin order handed over.
 Edge   Pins                                                    Count Length per pin
 ====== ======================================================= ===== ===================
 West   ``in_*``                                                610   240 / 610 = 0.39 um
-East   ``pe_*``, ``ae_*``, ``pa_*``, ``aa_*``, ``link_up``     1,424 240 / 1,424 = 0.17 um
+East   ``pe_*``, ``ae_*``, ``pa_*``, ``aa_*``, ``link_up``     1,419 240 / 1,419 = 0.17 um
 South  AHB-Lite, ``irq``, clocks, resets, scan and test pins   133   185 / 133 = 1.4 um
 North  None                                                    0
 ====== ======================================================= ===== ===================
@@ -790,7 +816,7 @@ routed design. The limit is
 The macros are not counted on either side. Leakage at 100 C is a large idle
 term, so SLVT is kept to the paths that need it, and a last layout stage
 moves cells with setup slack to RVT on the routed design, keeping 20 ps of
-setup margin.
+setup margin (8 ps in the derivative, see Kit update).
 
 IR drop
 ~~~~~~~
@@ -957,3 +983,222 @@ repeaters and the high-fanout nets whose load is mostly wire.
   move to a higher layer because the macro pins are on M4.
 - The capture-to-syndrome routes from the bank channels into the middle band
   at edge 9, where any part left on M4 takes the larger increase.
+
+Margins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-window derivative starts on the updated kit and needs no ECO, so
+the allowances above that the base keeps for the kit update are left out. It
+keeps the margins that cover the difference between the flow's timing and
+sign-off's, which the base has as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Margin
+     - Base
+     - Derivative
+     - What it covers
+   * - Setup margin at SS of the repairs before routing and of the threshold
+       swap
+     - 20 ps
+     - 8 ps
+     - In the base, the kit update, sized above. In the derivative, the flow
+       against sign-off, as on the routed design.
+   * - Setup margin at SS of the repair on the routed design
+     - 28 ps
+     - 8 ps
+     - 20 ps for the kit update and 8 ps for the flow against sign-off. The
+       routed repair reads its own extraction, which read setup about 6 ps
+       better than the extraction of the later stages (``route-c8``, +22.0
+       against +15.7 ps).
+   * - Input delay added on ``ae_ready`` and ``pe_ready`` in every repair and
+       the threshold swap
+     - 15 ps
+     - None
+     - The kit update, see Measured margin.
+   * - Placement density
+     - 0.62, the starting utilization
+     - 0.70
+     - In the base, room for cells to grow and for the ECO's buffers to be
+       added in place.
+   * - Late derate that the synthesis estimate adds to sign-off's on paths
+       between registers
+     - 5%
+     - 3%
+     - The part of the estimate that placement and the clock tree take back,
+       and in the base also the setup margin for the kit update.
+   * - Hold margins: 5 ps on the estimates, 6 ps on the routed design, 20 and
+       10 ps at the SRAM inputs, input ports timed 8 ps earlier
+     - Kept
+     - Kept
+     - The flow against sign-off, see Routed size.
+   * - Port paths of ``clk`` timed from the register that sign-off picks at SS
+     - Kept
+     - Kept
+     - The flow against sign-off, see Port budgets.
+
+Eight-window derivative
+-----------------------
+
+``seginus_dma_w8`` is the block at ``WINDOWS`` = 8. It is built from the same
+RTL, testbench, constraints and flow as the base, in an outline of its own
+and on the updated kit from synthesis on. It needs no ECO. It must be signed
+off at every target of this page, and it is then released beside
+``seginus_dma`` and ``seginus_dma_eco``, which stay as they were released in
+release 1.2.
+
+Window count
+~~~~~~~~~~~~
+
+The count reaches the RTL and the testbench from the level's design file
+through the define ``DMA_WINDOWS``, which sets ``WINDOWS`` in the top. The top
+defaults it to 3, and the derivative's design file gives ``DMA_WINDOWS=8``.
+Code that only the count needs goes into generate branches on ``WINDOWS``,
+and the branch that 3 takes keeps the base's text. The build compares the
+rebuilt base netlist and both base DEFs with those of release 1.2 (frozen DEF
+MD5 2753c5da..., ECO DEF MD5 201dbada...), so a change for eight windows
+cannot move the released levels unnoticed (run ``base-r13``).
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative uses the kit update described in Kit update from synthesis
+on. The banned masters are left out of synthesis and of every repair of the
+layout, the layout tool reads the updated layer RC, and every sign-off
+corner is extracted with the updated rules. Its margins are given in Margins
+of the derivative.
+
+Size
+~~~~
+
+The first synthesis at eight windows on the updated kit (``synth-w8a``) gave
+105,514 cells, 35,406 of them flops, before scan insertion. Release 1.2
+synthesized 69,228 cells and 26,486 flops, so each of the five added windows
+costs about 7,300 cells and 1,780 flops, near the 7,700 cells a window that
+the first synthesis on the frozen kit gave (see First synthesis). SLVT is 3.3%
+of the cells. The placed counts are those of the derivative's first
+routed layout (run ``route-w8a``), scan flops, clock tree, repair and hold
+buffers included, taps and fillers left out.
+
+=================================== ================= ====== ============
+Unit                                Synthesized cells Flops  Placed cells
+=================================== ================= ====== ============
+Window tracker                      32,783            12,026 36,068
+Alternate egress                    23,433            12,175 26,895
+Replay pick                         9,550             411    10,461
+Reclaim                             8,957             112    9,533
+Free maps, both banks               5,835             888    6,109
+Primary egress                      5,432             2,541  7,307
+Ingress                             4,679             1,889  7,721
+Crossings and reset synchronizers   4,145             1,538  4,498
+Registers                           3,482             1,098  3,867
+Acknowledgment decode, both streams 3,177             388    3,666
+Replay buffer, with the 20 SRAMs    3,158             2,132  4,951
+Counters                            873               205    951
+Top                                 10                3      27
+Total                               105,514           35,406 122,054
+=================================== ================= ====== ============
+
+One level or two
+~~~~~~~~~~~~~~~~
+
+The derivative is built as one flat level unless one of two measurements
+calls for two levels. Both are taken before its outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Measurement
+     - Two levels above
+     - Result
+     - Run
+   * - Synthesized cells on the updated kit
+     - About 110,000
+     - 105,514
+     - ``synth-w8a``
+   * - Peak memory of sign-off's ``slack``, ``ir`` and ``gatesim`` groups
+       with four jobs, on the first routed flat layout
+     - 40 GB
+     - 21.0 GB
+     - ``mem-w8b``
+
+Both stay under their limits, so the derivative is one flat level. A whole
+sign-off run with eight jobs needs more: ``whole-w8a`` peaked at 43.0 GB
+while its ``rtl`` group read the design twice, so on a 48 GB machine it must
+run alone.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script sizes the core from the synthesized netlist at 1.3 : 1
+and 62% starting utilization, as it did for the base. For the
+netlist of ``synth-w8a`` it gave a core of 212.166 x 276.480 um (58,660 um²)
+at 61.77% starting utilization, and a die of 216.486 x 280.800 um
+(60,789 um²), against the base's core of 193.104 x 251.100 um. This outline
+is frozen with the derivative's RTL.
+
+The macros keep the base's arrangement. Bank 0 is in the north and bank 1 in
+the south, each as three column pairs facing shared channels, with the check
+macro in the middle pair and the descriptor macro in the last. The middle
+band holds the ingress, the tracker and the egress from west to east, and it
+is taller than the base's to make room for the larger tracker. Pins are
+placed by the same script in the same order on each edge, and
+``link_up[7:0]`` is on the east edge, which then has 1,424 pins against the
+base's 1,419. The power grid and the bump pattern are the base's, a 50 um
+pitch on each rail with the VSS sites half a pitch from the VDD sites.
+Signals route on M1 to M7 and the grid's straps are on M8 and M9.
+
+Paths that lengthen with the count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four paths of the control unit lengthen with ``WINDOWS``. The other selects
+by window, such as the issue stage's and the offset select of the alternate
+egress, grow from three inputs to eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Path
+     - At eight windows
+     - How it is closed
+   * - Acknowledgment mask
+     - Each stream's 128-bit mask and window field fan out at edge a+2 to the
+       slot update of every window, 1,024 slots against the base's 384. At
+       edge a+1 the decode selects the named window's oldest sequence, count
+       and epoch from eight windows.
+     - Closed by the placement repairs with no RTL change. The worst
+       placed paths, from the primary acknowledgment's window to a window's
+       watermark and from the alternate acknowledgment's window to its mask,
+       have +48.3 to +54.1 ps (``route-w8a``).
+   * - Pick over windows
+     - The window select compares reader and next sequence of each window and
+       takes the round-robin grant over the eight windows on their alternate
+       paths. At edge 2 the snapshot selects the chosen window's 128-bit need
+       vector and pointers out of eight.
+     - Closed by the placement repairs with no RTL change. No path of the
+       window select is among the ten worst of ``clk`` after placement,
+       which have +48.3 to +54.1 ps (``route-w8a``).
+   * - Reader's line select
+     - At edge 4 one of 128 groups of eight line pointers (8 windows x 16
+       groups) is selected, and at edge 5 one pointer of that group. The
+       select is 1,024-way against the base's 384-way.
+     - Closed by the repairs with no RTL change. It is the worst path before
+       the repair on the global routes (-50.5 ps) and has +22.4 ps after it
+       (``route-w8a``).
+   * - Reclaim arbitration
+     - Each bank's arbiter takes the registered candidates of eight windows,
+       and its grant reaches the tracker's slot update and the window's
+       oldest sequence in the same cycle. It stays in one cycle, because a
+       register between offer and grant would let a window release only
+       every other cycle, below allocation's one line per cycle.
+     - Closed by the placement repairs with no RTL change. A window's oldest
+       sequence to its reclaim candidate has +48.9 ps after placement
+       (``route-w8a``).
+
+A stage that these fixes add to the failover path must come out of edges 12
+to 14, so that an uncontended failover stays within 14 edges. With all eight
+windows failing over at one edge, the bound of Alternate reader is 21 edges.

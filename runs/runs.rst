@@ -624,13 +624,63 @@ the core.
      - n/a
      - n/a
      - n/a
+   * - ``synth-w8a``
+     - 10d5c8a
+     - Synthesis of the eight-window derivative on the updated kit
+     - (estimate) -4 with trees, -126 ideal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 105,514
+     - n/a
+   * - ``route-w8a``
+     - 133828c
+     - Finished layout and GDS of the derivative, outline then frozen
+     - +6.3 (flow)
+     - 0
+     - +1.8 (flow)
+     - 4,508
+     - 0
+     - 122,054
+     - 38,149 um², 65%
+   * - ``base-r13``
+     - 133828c
+     - Base and ECO levels rebuilt after the level changes; netlist and both DEFs equal to release 1.2's
+     - +18.5 (flow)
+     - 0
+     - +3.7 (flow)
+     - 1,849
+     - 0
+     - 80,632, 80,652
+     - as ``route-j3``
+   * - ``whole-w8a``
+     - a98f0ca
+     - Whole sign-off of ``seginus_dma_w8`` on ``route-w8a``: 28 passed, record failed (no ``--record`` row yet)
+     - +8.0
+     - 0
+     - +1.8
+     - n/a
+     - 0 (routing check), drc passes
+     - 122,034
+     - 38,149 um², 65%
+   * - ``ci-5``
+     - a98f0ca, clean clone
+     - ``.ci/run`` with the derivative and the base comparison, 40 minutes, beside a whole run; three DEFs bit for bit
+     - as ``route-j3``, ``route-w8a``
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above
+     - as above
 
 Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
 ``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
 (``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
 to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
 and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``, ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``).
+``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``, ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``), ``derivative_w8.rst`` (``synth-w8a``, ``route-w8a``, ``base-r13``, ``mem-w8a``, ``mem-w8b``, ``own-w8a``, ``whole-w8a``, ``function-r13``, ``ci-5``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-6`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-3``. It is written by

@@ -11,7 +11,9 @@ window's translated address range. Registers sit behind a 32-bit AHB-Lite
 target. The block is one flat level in ASAP7 at 1.125 GHz, built with
 `WINDOWS` = 3 destination windows, in two databases: `seginus_dma` on the
 frozen kit, and `seginus_dma_eco`, the same design taken through a late kit
-update by ECO.
+update by ECO. A derivative at `WINDOWS` = 8, `seginus_dma_w8`, is built from
+the same RTL, bench and flow on the updated kit, in an outline of its own
+(first pass, not released).
 
 ![Floorplan of the routed frozen design](doc/images/layout.png)
 
@@ -29,6 +31,16 @@ release 1.1 and restores the ready ports' margin under the kit update,
 which release 1.1 had lost. Nothing of the specification is open; open is
 one flow check in `signoff/pending` (below).
 
+**The eight-window derivative `seginus_dma_w8` has had its first full pass**
+at commit a98f0ca: RTL frozen with no change for eight windows, outline
+frozen (die 216.486 x 280.800 um, 60,789 um², core 212.166 x 276.480 um at
+61.77% starting utilization), routed to GDS (`route-w8a`) and taken through
+a whole sign-off run (`whole-w8a`), in which 28 checks pass and the record
+check, which needs a run with `--record`, fails and stands in
+`signoff/pending`. Its own checks pass. Its closure and release as 1.3 come
+next; release 1.2 stays the release. The base rebuilds bit for bit as
+release 1.2 (`make base-compare`, `base-r13`, `ci-5`).
+
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
 commit 40ef3d5 (`whole-6` ran at 1cce94e and `whole-eco-3` at e5a4f3e,
@@ -38,29 +50,32 @@ adds only the directed egress-store bench and records to 40ef3d5, and
 rebuilds both databases bit for bit (`ci-4`, `signoff-3`). The run records are in `runs/`: *Ready-port margin* (release 1.2),
 *Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
 *Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
+The derivative's figures come from `route-w8a` and `whole-w8a` at commit
+a98f0ca and its own checks with that run's parasitics, recorded in
+*Eight-window derivative, first pass*.
 
 ## Targets against results
 
-| Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) |
-|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | +15.4 ps (`whole-eco-3`) |
-| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | +3.8 ps (`whole-eco-3`) |
-| Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +26.6 ps, `pe_ready` +42.1 ps (`measure-j3`) | n/a (the ECO repairs them) |
-| Banned cells of the kit update | none in the ECO | 883 (not banned on this kit) | 0 (`make eco-checks`) |
-| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | `clk` 21.3 ps, `hclk` 7.3 ps (own check) |
-| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | `clk` 288.5 to 329.4 ps, `hclk` 168.1 to 179.7 ps |
-| SLVT share | at most 32% of cells | 3.3% | 2.4% |
-| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | VDD 1.76%, VSS 2.02% (`whole-eco-3`) |
-| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | 6.38% (1.880 of 29.486 mW) |
-| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.43 mW: 29.72 mW of standard cells, 130.72 mW of SRAMs (estimate) |
-| Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function |
-| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same |
-| Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same |
-| Size | about 80,000 placed cells (ceiling 160,000) | 80,632 placed (corrected plan: about 81,000) | 80,652 placed: 20 added by the ECO |
-| Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) |
-| Router violations | none | 0 | 0 |
-| Coverage | 90% of lines and branches | 100%, 100% | the same bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | 29 of 30, 20 of 20 (`whole-eco-3`) |
+| Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) | `seginus_dma_w8` (updated kit, first pass) |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | +15.4 ps (`whole-eco-3`) | +8.0 ps (`whole-w8a`) |
+| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | +3.8 ps (`whole-eco-3`) | +1.8 ps (`whole-w8a`) |
+| Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +26.6 ps, `pe_ready` +42.1 ps (`measure-j3`) | n/a (the ECO repairs them) | n/a (built on the updated kit) |
+| Banned cells of the kit update | none in the ECO | 883 (not banned on this kit) | 0 (`make eco-checks`) | 0 (`make w8-check-banned`) |
+| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | `clk` 21.3 ps, `hclk` 7.3 ps (own check) | `clk` 25.2 ps, `hclk` 11.3 ps (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | `clk` 288.5 to 329.4 ps, `hclk` 168.1 to 179.7 ps | `clk` mean 364.8 ps, `hclk` mean 163.7 ps |
+| SLVT share | at most 32% of cells | 3.3% | 2.4% | 1.9% |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | VDD 1.76%, VSS 2.02% (`whole-eco-3`) | VDD 2.68%, VSS 1.64% (`whole-w8a`) |
+| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | 6.38% (1.880 of 29.486 mW) | 8.94% (3.028 of 33.892 mW) |
+| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.43 mW: 29.72 mW of standard cells, 130.72 mW of SRAMs (estimate) | 165.36 mW: 34.07 mW of standard cells, 131.29 mW of SRAMs (estimate) |
+| Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function | 11 cycles uncontended; 18 with all eight windows at once (bound 21) |
+| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same | 1000 (bench `workload`, eight windows) |
+| Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same | one read-modify-write cycle (bench `ack_race`) |
+| Size | about 80,000 placed cells (ceiling 160,000) | 80,632 placed (corrected plan: about 81,000) | 80,652 placed: 20 added by the ECO | 122,034 placed (estimate about 126,000, ceiling 252,000) |
+| Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) | 216.486 x 280.800 um, 60,789 um², 61.77% (frozen; goal to come) |
+| Router violations | none | 0 | 0 | 0 |
+| Coverage | 90% of lines and branches | 100%, 100% | the same bench | 100%, 100% (`whole-w8a`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | 29 of 30, 20 of 20 (`whole-eco-3`) | 26 of 30, 18 of 20 (`whole-w8a`) |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
@@ -150,14 +165,47 @@ Closed:
   which rebuilt both DEFs bit for bit as `route-j3` (MD5 2753c5da...) and
   `eco-j3` (MD5 201dbada...).
 
+- The eight-window derivative's first pass: RTL and outline frozen,
+  layout routed to GDS with 0 router violations (`route-w8a`), whole
+  sign-off run with 28 checks passed (`whole-w8a`), equivalence proof, early
+  sign-off, and own checks passing on it (scan shift 16 of 16, four-state
+  reset, SLVT 1.9%, idle 8.94%, port skew, no banned instance, floorplan).
+  Sign-off's memory: the whole run at 8 jobs peaked at 43.0 GB, and the
+  flat level was kept (*Eight-window derivative, first pass*).
+- The base levels with the bench that takes the count from the design
+  file: rebuilt bit for bit as release 1.2 (`make base-compare` in CI) and
+  their function checks passed again (`function-r13`).
+- CI with the derivative: 40 minutes from a clean clone of a98f0ca with an
+  empty HOME (`ci-5`), beside a whole sign-off run; all three DEFs rebuilt
+  bit for bit (`route-w8a` MD5 f8530140...).
+
 Open:
 
+- `seginus_dma_w8:record` in `signoff/pending`: the derivative has no row
+  in `runs/signoff.csv` until a whole run with `--record` at its closure.
+  It is the only check of `whole-w8a` that failed.
+- Six mutants survive at eight windows (four of the whole draw, two of the
+  control draw), each listed in the run record; each needs a better test
+  in the derivative's closure.
+- The derivative's die-area goal is not in its limits yet, and its hand-off
+  views are not built; both come with its closure.
+- `flow_hold_place_w8` in `signoff/pending`: -9.5 ps after placement with
+  ideal clocks on `route-w8a`, repaired after the clock tree, as on the base.
 - `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
   placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
   after the clock tree, and sign-off passes hold on both levels; the row is
   not a sign-off item.
 
 Weaknesses, listed and not hidden:
+
+- The derivative's margins are thin: setup +8.0 ps and hold +1.8 ps at
+  sign-off, and VDD drop 2.68% of the 3% limit, at a clock buffer of the
+  SRAM tree between bump rows (`whole-w8a`).
+- Sign-off's whole run of the derivative needs about 43 GB at 8 jobs on a
+  48 GB machine; nothing else heavy can run beside it.
+- The testbench cannot see the reclaim arbiters, so eight offers a cycle is
+  inferred from the acknowledgment timing; `failover_all` starts the
+  round-robin only from window 0, since the ports cannot set another start.
 
 - One mutant of 30 survives on both levels: a window clock gate's test
   enable held at 1 changes no register that the bench can see (*Design
@@ -194,7 +242,11 @@ sign-off run on the placed design, the equivalence proof of the routed
 netlist, the floorplan and scan check, the check of slack, overflow and router
 and antenna violations against `signoff/pending`, and then the ECO on the
 routed database, the equivalence proof of its netlist, the early sign-off run
-of the ECO level and the ECO's own checks. `.ci/run` calls it.
+of the ECO level and the ECO's own checks. It then compares the base
+netlist and both base DEFs with release 1.2 (`make base-compare`) and builds
+the eight-window derivative through detailed routing with its early
+sign-off, equivalence proof, floorplan and scan check and slack check.
+`.ci/run` calls it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the tools listed in `tools/README.rst` (synthesis, place and route,
@@ -219,6 +271,8 @@ only when the content of its inputs changes.
 | `make function` | sign-off checks that need only the sources |
 | `make model` | protocol models (outside CI) |
 | `make signoff` | both levels to the GDS and views, a whole sign-off run of each, then the own checks of each |
+| `make base-compare` | the base netlist and both base DEFs against release 1.2, bit for bit |
+| `make w8-TARGET` | any target above on the eight-window derivative, such as `w8-finish`, `w8-gds`, `w8-own-checks`, `w8-check-banned`; `w8-level-signoff` builds its GDS, runs its whole sign-off and its own checks |
 
 ## Layout of the repository
 
@@ -227,10 +281,11 @@ only when the content of its inputs changes.
 | `rtl/` | Verilog, one module per file; top `rtl/seginus_dma.v` |
 | `tb/` | self-checking testbench, reference model and the bench's SRAM models |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | layout scripts of the frozen level, one per stage, and their settings |
+| `flow/` | layout scripts, one per stage, their settings, and the derivative's settings (`seginus_dma_w8.tcl`, `.mk`) |
+| `designs/` | the derivative's design file, which gives `DMA_WINDOWS=8` |
 | `eco/` | the kit update, its measurement, the ECO stage and its checks |
 | `tools/` | tool commands, synthesis script, equivalence job and tool versions |
-| `signoff/` | sign-off configuration of both levels, locked limits and the pending list |
+| `signoff/` | sign-off configuration of the three levels, locked limits and the pending list |
 | `model/` | protocol models |
 | `scripts/`, `tests/cases/` | own checks and the bad inputs that show them failing |
 | `doc/` | specification, interface, integration notes, review table |
