@@ -240,7 +240,7 @@ as a whole.
        the same run). Sign-off now takes the bench's full-load window. Its
        SRAM figure adds the specification's SRAM power to the kit view's
        own, which the integration notes state.
-     - ``scripts/power_breakdown.py``; ``runs/power_figures.rst``
+     - ``scripts/power_breakdown.py``; *Power figures*
    * - R24
      - The README's picture showed routing in which neither the macros nor
        the bands could be told apart.

@@ -263,7 +263,7 @@ and skew at port registers 21.1 ps for ``clk`` (insertion delay 292.9 to
 ``hclk`` (158.0 to 165.2 ps). The own check's full-load figure lies 0.9%
 under sign-off's standard cells (28.46 mW), now that both take the same
 window. Sign-off's SRAM figure of 130.48 mW is the kit view's own 66.48 mW
-and the specification's 64 mW added to it (``power_figures.rst``), and is an
+and the specification's 64 mW added to it (*Power figures*), and is an
 estimate on a typical-only SRAM model.
 
 Not done: the scan chains were not reordered (see above), and ``route-h5``'s

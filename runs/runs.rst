@@ -114,7 +114,7 @@ the core.
      - 94,464
      - 32,490 um², 67%
    * - ``route-c8``
-     - 3cceed3 with the changes of ``layout_closure.rst``
+     - 3cceed3 with the changes of *Layout closure after the first whole run*
      - Threshold swap, GDS
      - +16.1 (sign-off +18.2)
      - 0
@@ -675,12 +675,26 @@ the core.
      - as above
      - as above
 
-Records: ``first_synthesis.rst`` (``synth-w8``, ``place-w8``,
-``synth-w4``, ``synth-w3``, ``place-w3``), ``first_route.rst``
-(``route-w3a``, ``route-w3``), ``first_signoff.rst`` (``whole-1``), ``layout_closure.rst`` (``route-c1``
-to ``route-c8``, ``ir-base``, ``partial-c8``), ``review_cases.rst`` (the bench
-and model runs of the second review), ``second_signoff.rst`` (``route-g0``,
-``route-g1``, ``whole-2``), ``power_figures.rst`` (the power figures of ``whole-3``), ``frozen_closure.rst`` (``route-h1`` to ``route-h6``, ``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), ``eco.rst`` (``kit-update``, ``eco-h6``, ``whole-eco-1``), ``release.rst`` (``release-1``, ``release-eco-1``, ``signoff-1``), ``hold_recovery.rst`` (``slack-h6``, ``hold-h6``, ``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``, ``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), ``release_1_1.rst`` (``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), ``ready_margin.rst`` (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``, ``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``, ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``), ``derivative_w8.rst`` (``synth-w8a``, ``route-w8a``, ``base-r13``, ``mem-w8a``, ``mem-w8b``, ``own-w8a``, ``whole-w8a``, ``function-r13``, ``ci-5``).
+Records: *First synthesis and the choice of WINDOWS* (``synth-w8``,
+``place-w8``, ``synth-w4``, ``synth-w3``, ``place-w3``), *First routed design*
+(``route-w3a``, ``route-w3``), *First whole sign-off run* (``whole-1``),
+*Layout closure after the first whole run* (``route-c1`` to ``route-c8``,
+``ir-base``, ``partial-c8``), *Second review of the plan* (the bench and model
+runs of the second review), *Second whole sign-off run* (``route-g0``,
+``route-g1``, ``whole-2``), *Power figures* (the power figures of
+``whole-3``), *Closure of the frozen design* (``route-h1`` to ``route-h6``,
+``partial-h2``, ``measure-g1``, ``measure-h6``, ``whole-4``), *Kit-update ECO*
+(``kit-update``, ``eco-h6``, ``whole-eco-1``), *Release 1.0* (``release-1``,
+``release-eco-1``, ``signoff-1``), *Hold recovery* (``slack-h6``, ``hold-h6``,
+``route-i1`` to ``route-i3``, ``slack-i1``, ``slack-i2``, ``measure-i2``,
+``eco-i2``, ``slack-eco-i2``, ``whole-5``, ``whole-eco-2``), *Release 1.1*
+(``release-2``, ``release-eco-2``, ``ci-2``, ``signoff-2``), *Ready-port
+margin* (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``,
+``eco-j3``, ``whole-6``, ``whole-eco-3``, ``ci-3``, ``release-3``,
+``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``), *Eight-window
+derivative, first pass* (``synth-w8a``, ``route-w8a``, ``base-r13``,
+``mem-w8a``, ``mem-w8b``, ``own-w8a``, ``whole-w8a``, ``function-r13``,
+``ci-5``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-6`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-3``. It is written by

@@ -4,7 +4,7 @@ Second whole sign-off run
 Run ``whole-2``: ``signoff run signoff/seginus_dma.toml -j 8`` on the routed
 design of ``route-g1`` (commit 767abb2 for the layout, with the bench and
 configuration of d17b696), 42 minutes. It follows the layout closure of
-``layout_closure.rst`` and the RTL changes of this round: the reset
+*Layout closure after the first whole run* and the RTL changes of this round: the reset
 generation, root gates for the free maps and the counters, and the egress
 ready paths.
 

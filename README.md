@@ -249,7 +249,7 @@ sign-off, equivalence proof, floorplan and scan check and slack check.
 `.ci/run` calls it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-the tools listed in `tools/README.rst` (synthesis, place and route,
+the tools listed in the tool notes (*Tools*, in the tools folder) (synthesis, place and route,
 simulation, equivalence). Make `build/` a link to a folder outside the
 checkout if you want results to survive a new checkout; every stage is redone
 only when the content of its inputs changes.
