@@ -16,9 +16,10 @@ the sign-off configuration and the layout picture) before the kit-update ECO.
 Item R25 comes from a review of release 1.0 for its cell count, and R26 from
 the kit-update measurement of release 1.1.
 
-Items W1 to W4 come from a check of the plan for the eight-window derivative
-``seginus_dma_w8`` before its outline is frozen, and D1 covers the derivative
-as a whole.
+Items W1 to W5 come from a check of the plan for the eight-window derivative
+``seginus_dma_w8`` before its outline is frozen. D1 covers the derivative as
+a whole, and D2 names the bench runs that changed when the bench began to
+take the window count from the design file.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +296,10 @@ as a whole.
        updated kit is more than about 110,000 cells, or if the peak memory of
        sign-off's ``slack``, ``ir`` and ``gatesim`` groups with four jobs on
        the first routed flat layout is more than 40 GB.
-     - The run records of ``synth-w8a`` (105,514 cells) and ``mem-w8a`` and
-       ``mem-w8b``, with the decision (*Eight-window derivative, first pass*)
+     - The run records of ``synth-w8a`` (105,514 cells) and ``mem-w8a`` to
+       ``mem-w8c`` (peak 14.9 GB with all three groups passed in
+       ``mem-w8c``), with the decision (*Eight-window derivative, first
+       pass*)
    * - W2
      - With every window failing over at one edge, the reader serves the
        windows in turn, and the last one's first line comes later than the
@@ -331,6 +334,15 @@ as a whole.
        branch that 3 takes keeps the base's text. The build compares the
        rebuilt base netlist and both base DEFs with those of release 1.2.
      - That comparison, ``make base-compare`` (``base-r13``)
+   * - W5
+     - The derivative's limits hold no goal on the SLVT share, idle power or
+       banned masters, since sign-off's run gives no such figures to judge.
+     - Minor (not adopted into the limits)
+     - The project's own checks hold these targets on every level, the
+       derivative included: SLVT at most 32% of the standard cells, idle
+       power at most 15% of full load, and no instance of a banned master.
+     - ``make w8-slvt``, ``make w8-idle-power`` and ``make w8-check-banned``
+       on the derivative's routed database (``own-w8a``, ``whole-w8a``)
    * - D1
      - The derivative is a new level, with its own outline, netlist and
        layout on the updated kit, and none of the base's sign-off carries
@@ -340,3 +352,24 @@ as a whole.
        its own routed database, and the own checks run on that database.
      - Whole sign-off runs of the level, the first in ``whole-w8a``; the own
        checks on its routed database
+   * - D2
+     - The bench left the lock when it began to take the window count from
+       the design file, so a run changed for eight windows could check less
+       at three, where the base is signed off.
+     - Minor
+     - Every run and check of the bench at three windows stays, and none is
+       weaker. Changed runs: ``workload`` (each window must take its share of
+       the lines); ``failover`` (the failover figure counts uncontended
+       failovers only, and all three of the run's failovers must be
+       uncontended and timed, as before); ``failover_all`` (new);
+       ``dense_reclaim`` (every window releasing on one edge with the buffer
+       full, and where no window is full the fill check now wants the ingress
+       to stop at exactly the buffer's 512 lines, where any count from 256 to
+       512 passed before);
+       ``registers`` (every offset word, every unlisted word above the last
+       window, ``RETURN`` bits above the last window, and one write and one
+       acknowledgment to each window number from ``WINDOWS`` to 15). In
+       ``bank_collision``, ``return_relink`` and ``ecc_count`` the text now
+       follows the count and does the same at three windows.
+     - The base's function checks with the changed bench (``function-r13``,
+       and ``function-eco-r14`` on the ECO level)

@@ -120,10 +120,18 @@ taken as the resident memory of the run's whole process tree, sampled every
   and ``gatesim`` ended, when ``whole-w8a`` had started beside it and the
   machine reached 48.1 GB of its 48.3 GB.
 - ``mem-w8b`` (the same groups, after ``whole-w8a``): ``slack`` and ``ir``
-  passed, and the tree peaked at 21.0 GB.
+  passed, and the tree peaked at 21.0 GB. Its ``gatesim`` had not ended when
+  the machine was shut down, so it gave no result for that group.
+- ``mem-w8c`` (the same groups with four jobs, ``--out
+  build/signoff/w8_mem_c``, on ``route-w8a`` as rebuilt bit for bit on a new
+  machine, commit c89b252, nothing else heavy beside it but the ECO level's
+  function checks): all three groups passed, ``slack`` in 2292 s (setup
+  +8.0 ps, hold +1.8 ps), ``ir`` in 3047 s and ``gatesim`` 24 of 24 in
+  5428 s; 90.5 minutes in all. The process tree peaked at 14.9 GB, and
+  ``/usr/bin/time -v`` gave 5.0 GB as the largest single process.
 
-Both are well under 40 GB, and the synthesized count is under 110,000, so
-the derivative stays one flat level. Note that the core was written into
+All three are well under 40 GB, and the synthesized count is under
+110,000, so the derivative stays one flat level. Note that the core was written into
 the level's settings (commit 55d2e19) while ``mem-w8a`` was still running;
 the decision for one level, and so that outline, stood once the measurement
 came in. A whole run with eight jobs needs more than either group alone
@@ -222,12 +230,38 @@ survivor is R22's, as in release 1.2), gatesim 24 of 24. At three windows
 uncontended figure stays 11. The ECO level's run of the same groups
 (``signoff run signoff/seginus_dma_eco.toml ... -j 3 --out
 build/signoff/function_eco_r13``) passed lock, design, bench and coverage;
-its gatesim and mutants were still running when this record was written.
+its gatesim and mutants had not ended when the machine was shut down. They
+were run again as ``function-eco-r14`` (below).
 
 ``ci-5`` ran ``.ci/run`` from a clean clone of a98f0ca with an empty HOME
 in 40 minutes, while ``whole-w8a`` and ``function-r13`` shared the machine.
 It passed, and rebuilt the frozen DEF (2753c5da...), the ECO DEF
 (201dbada...) and the derivative's DEF (f8530140...) bit for bit.
+
+Rebuild on a new machine (``base-r14``, ``function-eco-r14``, ``ci-6``)
+----------------------------------------------------------------------
+
+The machine was replaced after the runs above, and every result was built
+again from the committed files at commit c89b252: ``make base-compare``
+(``base-r14``) found the base netlist (065a1149...), the frozen DEF
+(2753c5da...) and the ECO DEF (201dbada...) equal to release 1.2's, and
+``make w8-finish w8-gds`` rebuilt the derivative's DEF bit for bit
+(f8530140...).
+
+The ECO level's function checks with the changed bench (``signoff run
+signoff/seginus_dma_eco.toml --only lock,design,bench,coverage,mutants,gatesim
+-j 4 --out build/signoff/function_eco_r14``, ``function-eco-r14``) all pass:
+16 bench items, coverage 100% of lines (763) and branches (346), gatesim 24
+of 24, mutants 29 of 30 and 20 of 20 in control. The one survivor is R22's
+(window 0's clock gate test enable stuck at 1), as in release 1.2. Figures:
+failover 11 edges, contended failover 13 edges at three windows, 1000 lines
+per kcycle.
+
+``ci-6`` ran ``.ci/run`` from a clean clone of 94fe266 (which adds only
+record text to c89b252) with an empty HOME in 44 minutes, beside
+``mem-w8c`` and ``function-eco-r14``. It passed, and rebuilt the frozen DEF
+(2753c5da...), the ECO DEF (201dbada...) and the derivative's DEF
+(f8530140...) bit for bit.
 
 Not done in this pass: a run with ``--record`` for the derivative, better
 tests for its six surviving mutants, its hand-off views, and the die-area

@@ -674,6 +674,46 @@ the core.
      - 0
      - as above
      - as above
+   * - ``base-r14``
+     - c89b252, new machine
+     - Base and ECO levels and the derivative rebuilt from committed files; netlist and all three DEFs bit for bit
+     - as ``base-r13``, ``route-w8a``
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above
+     - as above
+   * - ``function-eco-r14``
+     - c89b252
+     - Function checks of ``seginus_dma_eco`` with the changed bench: 6 groups passed, mutants 29 of 30, 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``mem-w8c``
+     - c89b252
+     - ``slack``, ``ir`` and ``gatesim`` of ``seginus_dma_w8`` with four jobs: all passed, 90.5 minutes, tree peak 14.9 GB
+     - +8.0
+     - 0
+     - +1.8
+     - n/a
+     - n/a
+     - 122,034
+     - as ``route-w8a``
+   * - ``ci-6``
+     - 94fe266, clean clone
+     - ``.ci/run``, 44 minutes, beside ``mem-w8c``; three DEFs bit for bit
+     - as ``route-j3``, ``route-w8a``
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above
+     - as above
 
 Records: *First synthesis and the choice of WINDOWS* (``synth-w8``,
 ``place-w8``, ``synth-w4``, ``synth-w3``, ``place-w3``), *First routed design*
@@ -694,7 +734,7 @@ margin* (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``,
 ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``), *Eight-window
 derivative, first pass* (``synth-w8a``, ``route-w8a``, ``base-r13``,
 ``mem-w8a``, ``mem-w8b``, ``own-w8a``, ``whole-w8a``, ``function-r13``,
-``ci-5``).
+``ci-5``, ``base-r14``, ``function-eco-r14``, ``mem-w8c``, ``ci-6``).
 
 ``runs/signoff.csv`` holds the main figures of ``whole-6`` and, under the
 level ``seginus_dma_eco``, of ``whole-eco-3``. It is written by

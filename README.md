@@ -39,7 +39,8 @@ a whole sign-off run (`whole-w8a`), in which 28 checks pass and the record
 check, which needs a run with `--record`, fails and stands in
 `signoff/pending`. Its own checks pass. Its closure and release as 1.3 come
 next; release 1.2 stays the release. The base rebuilds bit for bit as
-release 1.2 (`make base-compare`, `base-r13`, `ci-5`).
+release 1.2 (`make base-compare`, `base-r13`, `ci-5`), also on a new
+machine (`base-r14`, `ci-6`).
 
 Figures come from the runs named in each row: `route-j3` and `whole-6` for
 the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
@@ -170,14 +171,19 @@ Closed:
   sign-off run with 28 checks passed (`whole-w8a`), equivalence proof, early
   sign-off, and own checks passing on it (scan shift 16 of 16, four-state
   reset, SLVT 1.9%, idle 8.94%, port skew, no banned instance, floorplan).
-  Sign-off's memory: the whole run at 8 jobs peaked at 43.0 GB, and the
-  flat level was kept (*Eight-window derivative, first pass*).
+  Sign-off's memory: `slack`, `ir` and `gatesim` with four jobs peaked at
+  14.9 GB (`mem-w8c`, all three passed) and the whole run at 8 jobs at
+  43.0 GB, and the flat level was kept (*Eight-window derivative, first
+  pass*).
 - The base levels with the bench that takes the count from the design
   file: rebuilt bit for bit as release 1.2 (`make base-compare` in CI) and
-  their function checks passed again (`function-r13`).
+  their function checks passed again (`function-r13` on the frozen level,
+  `function-eco-r14` on the ECO level, mutants 29 of 30 and 20 of 20 on
+  each).
 - CI with the derivative: 40 minutes from a clean clone of a98f0ca with an
-  empty HOME (`ci-5`), beside a whole sign-off run; all three DEFs rebuilt
-  bit for bit (`route-w8a` MD5 f8530140...).
+  empty HOME (`ci-5`), beside a whole sign-off run, and 44 minutes from a
+  clean clone of 94fe266 on a new machine (`ci-6`); all three DEFs rebuilt
+  bit for bit each time (`route-w8a` MD5 f8530140...).
 
 Open:
 
