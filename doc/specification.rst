@@ -1122,8 +1122,9 @@ calls for two levels. Both are taken before its outline is frozen.
    * - Peak memory of sign-off's ``slack``, ``ir`` and ``gatesim`` groups
        with four jobs, on the first routed flat layout
      - 40 GB
-     - 21.0 GB
-     - ``mem-w8b``
+     - 14.9 GB, all three groups passed (21.0 GB in ``mem-w8b``, whose
+       ``gatesim`` did not end)
+     - ``mem-w8c``
 
 Both stay under their limits, so the derivative is one flat level. A whole
 sign-off run with eight jobs needs more: ``whole-w8a`` peaked at 43.0 GB
