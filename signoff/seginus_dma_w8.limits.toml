@@ -98,3 +98,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_failover_cycles"
 max = 14
+
+# outline at RTL freeze (route-w8a): die 216.486 x 280.800 um, 1.3 : 1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 60790
