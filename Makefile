@@ -30,6 +30,7 @@ include eco/eco.mk
 help:
 	@echo "make ci         what CI runs: bench checks, both levels' layouts, early sign-off, equivalence, floorplan check"
 	@echo "make function   sign-off function checks on the RTL (lock, design, bench)"
+	@echo "make rtl-strict the RTL in a standard-strict compiler at three and eight windows; rtl-strict-cases must fail"
 	@echo "make place      layout through placement"
 	@echo "make finish     layout through detailed routing and the final views; make gds for the GDS"
 	@echo "make model      protocol models (outside CI)"
@@ -83,7 +84,7 @@ level-signoff: finish gds
 w8-%:
 	$(MAKE) --no-print-directory LEVEL=seginus_dma_w8 $*
 
-ci: function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks \
+ci: rtl-strict rtl-strict-cases function egress-store egress-store-cases place early finish equivalence check-floorplan check-slack eco eco-equivalence eco-early eco-checks \
 	base-compare w8-place w8-early w8-finish w8-equivalence w8-check-floorplan w8-check-slack
 
 # ECO level: its netlist against the RTL, and its constraints and taps

@@ -12,7 +12,7 @@ CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.v) $(CHECKS_LAYO
 CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def) $(CHECKS_LAYOUT)/place.def)
 
 .PHONY: scan-shift scan-shift-cases xprop xprop-cases egress-store egress-store-cases slvt slvt-cases idle-power \
-	idle-power-cases port-skew port-skew-cases own-checks
+	idle-power-cases port-skew port-skew-cases own-checks rtl-strict rtl-strict-cases
 
 own-checks: scan-shift xprop slvt idle-power port-skew
 
@@ -120,6 +120,37 @@ egress-store-cases:
 		grep -h 'EGRESS STORE FAIL' $$copy/work/run.log \
 			|| { echo "egress-store case $$case: the bench did not run"; tail -n 5 $$copy/run.log; exit 1; }; \
 		echo "egress-store case $$case: failed as it must"; \
+	done
+
+# Standard-strict compile of the RTL at each window count. Synthesis only warns of a name used ahead of its
+# declaration and the simulator accepts it, so Icarus Verilog in its SystemVerilog mode judges the RTL instead.
+STRICT_RTL ?= $(RTL_FILES)
+STRICT_WORK ?= $(CHECKS_WORK)/strict
+STRICT_WINDOWS := 3 8
+
+rtl-strict:
+	@mkdir -p $(STRICT_WORK)
+	@for windows in $(STRICT_WINDOWS); do \
+		iverilog -g2012 -DDMA_WINDOWS=$$windows -s $(SYNTH_TOP) -o $(STRICT_WORK)/windows_$$windows.vvp \
+			$(sort $(wildcard tb/models/*.v)) $(STRICT_RTL) > $(STRICT_WORK)/windows_$$windows.log 2>&1 \
+			|| { cat $(STRICT_WORK)/windows_$$windows.log; echo "rtl-strict: FAIL at $$windows windows"; exit 1; }; \
+		echo "rtl-strict: $(words $(STRICT_RTL)) files compiled at $$windows windows"; \
+	done
+
+# RTL copies that a strict compiler must refuse
+STRICT_CASES := $(basename $(notdir $(wildcard tests/cases/strict/*.case)))
+
+rtl-strict-cases:
+	@for case in $(STRICT_CASES); do \
+		copy=$(CHECKS_BUILD)/strict_cases/$$case; rm -rf $$copy; mkdir -p $$copy/rtl; \
+		cp $(STRICT_RTL) $$copy/rtl/; \
+		python3 tests/cases/xprop/edit.py --case tests/cases/strict/$$case.case --folder $$copy || exit 1; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rtl-strict \
+			STRICT_RTL="$(addprefix $$copy/,$(STRICT_RTL))" STRICT_WORK=$$copy/work \
+			> $$copy/run.log 2>&1 && { echo "rtl-strict case $$case: passed a broken RTL"; exit 1; }; \
+		grep -h 'rtl-strict: FAIL' $$copy/run.log \
+			|| { echo "rtl-strict case $$case: the compiler did not run"; tail -n 5 $$copy/run.log; exit 1; }; \
+		echo "rtl-strict case $$case: failed as it must"; \
 	done
 
 # SLVT share
