@@ -69,6 +69,18 @@ module dma_egress_alternate #(
         .gated_clk   (gated_clk)
     );
 
+    // Select the window's offset among the windows that exist
+    reg [63:0] read_offset;
+    integer window;
+    always @(*) begin
+        read_offset = 64'd0;
+        for (window = 0; window < WINDOWS; window = window + 1) begin
+            if ({28'd0, read_window} == window) begin
+                read_offset = offsets[64 * window +: 64];
+            end
+        end
+    end
+
     // Syndrome stage
     always @(posedge gated_clk) begin
         if (rst) begin
@@ -87,18 +99,6 @@ module dma_egress_alternate #(
             syndrome_seq    <= read_descriptor[90:75];
             syndrome_tag    <= read_descriptor[119:100];
             syndrome_offset <= read_offset;
-        end
-    end
-
-    // Select the window's offset among the windows that exist
-    reg [63:0] read_offset;
-    integer window;
-    always @(*) begin
-        read_offset = 64'd0;
-        for (window = 0; window < WINDOWS; window = window + 1) begin
-            if ({28'd0, read_window} == window) begin
-                read_offset = offsets[64 * window +: 64];
-            end
         end
     end
 

@@ -75,12 +75,14 @@ module dma_regs #(
     // Address phase
     wire start = hsel & hready & htrans[1];
 
+    // A transfer taken while the fabric logic is in reset stays pending through its wait states. It is dropped only
+    // while the core is in reset as well, which is the only state that clears the unknown data phase after power-up.
     always @(posedge hclk) begin
         if (hready) begin
             data_active <= start;
             data_write  <= hwrite;
             data_word   <= haddr[11:2];
-        end else if (reset_any) begin
+        end else if (reset_any & core_reset_seen) begin
             data_active <= 1'b0;
         end
     end
@@ -197,22 +199,26 @@ module dma_regs #(
 
     // Read data for the address phase
     wire [WINDOWS-1:0] return_view = return_staged | return_write | return_inflight | return_pending;
-    wire               cfg_pending = cfg_busy | commit_pending | (|return_staged);
+    wire               cfg_pending = cfg_busy | commit_pending | (|return_staged) | write_commit | (|return_write);
+
+    // A read held through reset takes its data from the held address at the edge where hreadyout rises
+    wire       held_read = data_active & ~data_write & ~hreadyout & ~reset_any;
+    wire [9:0] read_word = held_read ? data_word : haddr[11:2];
 
     reg [31:0] offset_value;
     integer read_window;
     always @(*) begin
         offset_value = 32'd0;
         for (read_window = 0; read_window < WINDOWS; read_window = read_window + 1) begin
-            if ((haddr[11:8] == 4'h1) & ({27'd0, haddr[7:3]} == read_window)) begin
-                offset_value = haddr[2] ? staged_next[64 * read_window + 32 +: 32] : staged_next[64 * read_window +: 32];
+            if ((read_word[9:6] == 4'h1) & ({27'd0, read_word[5:1]} == read_window)) begin
+                offset_value = read_word[0] ? staged_next[64 * read_window + 32 +: 32] : staged_next[64 * read_window +: 32];
             end
         end
     end
 
     reg [31:0] read_value;
     always @(*) begin
-        case (haddr[11:2])
+        case (read_word)
             WORD_ID:             read_value = ID_VALUE;
             WORD_STATUS:         read_value = {24'd0, generation, 1'b0, core_ready, cfg_pending, core_reset_seen};
             WORD_RETURN:         read_value = {{32-WINDOWS{1'b0}}, return_view};
@@ -232,7 +238,7 @@ module dma_regs #(
     always @(posedge hclk) begin
         if (rst) begin
             hrdata <= 32'd0;
-        end else if (start & ~hwrite) begin
+        end else if (held_read | (start & ~hwrite)) begin
             hrdata <= read_value;
         end
     end
