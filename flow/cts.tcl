@@ -275,29 +275,61 @@ proc chain_exit {net} {
         }
     }
     foreach iterm [$net getITerms] {
+        if {[lone_exit $iterm]} {
+            return $iterm
+        }
+    }
+
+    # Repair may have split the way to the port from functional loads: move the buffers that serve the port
+    # alone, where the buffers left behind keep the polarity
+    set exit_pin [shared_exit $net 0]
+    if {$exit_pin ne ""} {
+        return $exit_pin
+    }
+    error "no lone way to a scan output from [$net getName]"
+}
+
+# Whether a buffer input leads through buffers and nothing else to a scan output
+proc lone_exit {iterm} {
+    global scan_out_port
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set next [[$inst findITerm Y] getNet]
+    if {[llength [$next getBTerms]] == 1 && [llength [$next getITerms]] == 1} {
+        return [string match "$scan_out_port\\\[*" [[lindex [$next getBTerms] 0] getName]]
+    }
+    if {[llength [$next getBTerms]] != 0 || [llength [$next getITerms]] != 2} {
+        return 0
+    }
+    foreach other [$next getITerms] {
+        if {[$other isInputSignal]} {
+            return [lone_exit $other]
+        }
+    }
+    return 0
+}
+
+# The first buffer input behind shared buffers that leads alone to a scan output, with the inversions passed
+proc shared_exit {net inversions} {
+    foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             continue
         }
-        set next [[$inst findITerm Y] getNet]
-        while {[llength [$next getBTerms]] == 0 && [llength [$next getITerms]] == 2} {
-            set load ""
-            foreach other [$next getITerms] {
-                if {[$other isInputSignal]} {
-                    set load [$other getInst]
-                }
+        if {[lone_exit $iterm]} {
+            if {$inversions % 2 == 0} {
+                return $iterm
             }
-            if {$load eq "" || ![regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
-                break
-            }
-            set next [[$load findITerm Y] getNet]
+            continue
         }
-        if {[llength [$next getITerms]] == 1 && [llength [$next getBTerms]] == 1
-            && [string match "$scan_out_port\\\[*" [[lindex [$next getBTerms] 0] getName]]} {
-            return $iterm
+        set found [shared_exit [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^INV} [[$inst getMaster] getName]]}]]
+        if {$found ne ""} {
+            return $found
         }
     }
-    error "no lone way to a scan output from [$net getName]"
+    return ""
 }
 
 # Late arrival at a flop's clock pin at the slow corner
