@@ -74,25 +74,41 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports rst_n]
 
 # Test pins
-# A scan chain holds registers of one clock only, and which clock each scan port serves is settled by placement.
-# Time every test pin against both clocks, so that its own clock keeps setup and hold.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 $test_inputs
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $test_inputs
-set_input_delay {*}$fabric_outside -min 0 -add_delay $test_inputs
-set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] -add_delay $test_inputs
-set test_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 $test_outputs
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $test_outputs
-set_output_delay {*}$fabric_outside -min 0 -add_delay $test_outputs
-set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] -add_delay $test_outputs
+# Scan enable and test mode reach the registers of both clocks, so they are timed against both.
+set mode_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 $mode_inputs
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $mode_inputs
+set_input_delay {*}$fabric_outside -min 0 -add_delay $mode_inputs
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] -add_delay $mode_inputs
+
+# A scan chain holds registers of one clock. The core clock's chains take scan ports 0 to 14 and the fabric
+# clock's chain takes port 15, so each scan pin is timed against the clock of its chain.
+set fabric_chain 15
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set fabric_scan_inputs [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_outputs [get_ports "scan_out\[$fabric_chain\]"]
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] $fabric_scan_outputs
 
 # Clock domain crossings
 # clk and hclk are asynchronous. Every path between them ends in a two-stage synchronizer or in a register of held
-# data that loads only after the request has passed such a synchronizer, two edges of the receiving clock later.
-# Each direction is therefore bounded to two core periods without clock latency, and hold is not checked across
-# the boundary. The bound also covers a test pin timed against the clock of the other domain's scan chain.
-set crossing_bound [expr {2 * $core_period}]
+# data that loads only after the request has passed such a synchronizer. Each direction is bounded to one core
+# period without clock latency, so that held data settles at least a period before the synchronized request
+# loads it, and hold is not checked across the boundary.
+set crossing_bound $core_period
 # Bound core to fabric paths
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
 # Bound fabric to core paths

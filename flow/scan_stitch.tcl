@@ -101,7 +101,9 @@ foreach clock $scan_clock_ports {
     }
 }
 
-# Give the chains the scan port pairs in the same west to east order
+# Give each clock its own block of scan port pairs, in the order of the clock list, so that the constraints
+# can time every scan pin against the clock of its chain. Within a block the chains take the pairs in the
+# same west to east order.
 set ports {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set in [$block findBTerm "$scan_in_port\[$index\]"]
@@ -112,8 +114,23 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     set box [[lindex [$in getBPins] 0] getBBox]
     lappend ports [list [$box xMin] $index]
 }
-set ports [lsort -integer -index 0 $ports]
-set chains [lsort -integer -index 0 $chains]
+set pairs {}
+set first_index 0
+foreach clock $scan_clock_ports {
+    set block_ports {}
+    foreach port $ports {
+        set index [lindex $port 1]
+        if {$index >= $first_index && $index < $first_index + $chain_count($clock)} {
+            lappend block_ports $port
+        }
+    }
+    set clock_chains [lsearch -all -inline -exact -index 1 $chains $clock]
+    foreach chain [lsort -integer -index 0 $clock_chains] port [lsort -integer -index 0 $block_ports] {
+        lappend pairs [list [lindex $port 1] $chain]
+    }
+    incr first_index $chain_count($clock)
+}
+set pairs [lsort -integer -index 0 $pairs]
 
 # Remove the buffers and tie cells that held an output low, once nothing reads them
 proc remove_dead_driver {net} {
@@ -158,9 +175,9 @@ proc output_net {block inst} {
 set out [open $report_dir/scan_chains.rpt w]
 puts $out "# chain clock length parity scan_in scan_out; then position, inversions to QN, flop"
 puts $out "# Every SDFH inverts from SI to QN, so scan_out carries scan_in inverted once a flop."
-foreach chain $chains port $ports {
+foreach pair $pairs {
+    lassign $pair index chain
     lassign $chain center clock order
-    set index [lindex $port 1]
     set in [$block findBTerm "$scan_in_port\[$index\]"]
     set out_port [$block findBTerm "$scan_out_port\[$index\]"]
 

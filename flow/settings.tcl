@@ -281,7 +281,7 @@ proc macro_clock_pins {} {
 # no better than sign-off does at FF alone. Reading the constraints again restores it.
 proc lower_port_hold_delay {} {
     global port_hold_margin
-    set ports [concat $::west_inputs $::east_inputs [get_ports rst_n] $::test_inputs]
+    set ports [concat $::west_inputs $::east_inputs [get_ports rst_n] $::mode_inputs $::core_scan_inputs]
     set_input_delay {*}$::core_outside -min [expr {-$port_hold_margin}] -add_delay $ports
 }
 
