@@ -145,11 +145,13 @@ set macro_clock_advance 90
 # Hold margins. The repairs pad only the ends under their margin: by default the repair also pads ends that
 # meet it, and 5,695 of route-h6's 10,692 traced hold cells padded ends that already met 10 ps (run
 # hold-h6). The routed repair reads the exact extraction, whose hold at FF came within 3 ps of sign-off's
-# parasitics at the scan and register ends under 20 ps, and within 5 ps at those under 30 ps; sign-off's own
-# 8 ps of uncertainty is already in the constraints. The earlier repairs on the estimates aim lower still
-# than their old 10 ps, so that ends which only the estimates put under it are left to the routed repair.
+# parasitics at most scan and register ends under 20 ps (hold-h6). On route-k3, whose routed repair left
+# every end at 3.5 ps or more on the exact extraction, one scan end read -2.4 ps at sign-off. Sign-off's
+# own 8 ps of uncertainty is already in the constraints. The earlier repairs on the estimates aim lower
+# still than their old 10 ps, so that ends which only the estimates put under it are left to the routed
+# repair.
 set hold_margin 5
-set routed_hold_margin 6
+set routed_hold_margin 10
 # SRAM inputs keep a wider margin on the estimates: their ends came up to 27 ps worse at sign-off than on
 # the global routes, as the wires along the macro edge route, and up to 14 ps worse than on the exact
 # extraction (hold-h6)
