@@ -73,9 +73,9 @@
       "+test=return_relink +seed=6",
       "+test=dense_reclaim,bank_collision +seed=7,16",
       "+test=failover_load,ecc_inject,ecc_count +seed=8,19,20",
-      "+test=registers,irq_merge +seed=9,17",
+      "+test=registers,irq_merge,status_busy +seed=9,17,23",
       "+test=reset_core,generation +seed=10,15 +verilator+rand+reset+2",
-      "+test=reset_fabric +seed=11 +verilator+rand+reset+2",
+      "+test=reset_fabric,reset_transfer +seed=11,22 +verilator+rand+reset+2",
       "+test=reset_both +seed=12 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",

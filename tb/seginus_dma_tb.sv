@@ -83,8 +83,17 @@ module seginus_dma_tb;
   wire  [31:0]          hrdata;
   wire                  irq;
 
-  // The only target on the bus, so the bus ready is its own
-  assign hready = hreadyout;
+  // Bus ready. Alone on the bus the block's own hreadyout is the bus ready. With bus_shared set, the bus
+  // has other targets and a default slave, which answers every data phase that is not the block's, so
+  // an address phase to the block can be taken while its hreadyout is low.
+  bit   bus_shared = 0;
+  logic data_phase_here = 1'b0;
+
+  always @(posedge hclk)
+    if (hready === 1'b1)
+      data_phase_here <= (hsel === 1'b1 && htrans[1] === 1'b1);
+
+  assign hready = (bus_shared && !data_phase_here) ? 1'b1 : hreadyout;
 
   seginus_dma dut (
     .clk        (clk),
@@ -767,6 +776,116 @@ module seginus_dma_tb;
     ahb_busy = 0;
   endtask
 
+  // Start one transfer at this falling hclk edge and give the edges of its address phase and of its last
+  // data phase, counted as hcycle counts them
+  task automatic ahb_timed(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                           output bit [31:0] rdata, output longint address_edge, output longint done_edge);
+    longint start_edge;
+    longint edge_count;
+    ahb_busy = 1;
+    start_edge = hcycle;
+    edge_count = start_edge;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = addr;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    do begin
+      @(posedge hclk);
+      edge_count++;
+    end while (hready !== 1'b1 && edge_count < start_edge + 40);
+    address_edge = edge_count;
+
+    // Data phase, bounded so that a transfer that never completes is reported
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'($urandom);
+    hwdata = write ? wdata : $urandom;
+    do begin
+      @(posedge hclk);
+      edge_count++;
+      if (hresp !== 1'b0)
+        fail($sformatf("hresp is %b in a data phase at hclk edge %0d", hresp, edge_count));
+    end while (hready !== 1'b1 && edge_count < address_edge + 40);
+    done_edge = edge_count;
+    rdata = hrdata;
+    ahb_busy = 0;
+  endtask
+
+  // Write, then read STATUS with its address phase in the write's data phase and on back to back until
+  // CFG_BUSY has read 0 for eight reads. CFG_BUSY must read 1 from the first read until it clears. A
+  // first read of 0 is reported alone, and the clearing is taken from the second read on.
+  task automatic busy_after_write(input bit [11:0] addr, input bit [31:0] wdata, input string text);
+    bit [31:0] status;
+    int reads;
+    int clear_read;
+    bit last;
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = addr;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    do
+      @(posedge hclk);
+    while (hready !== 1'b1);
+
+    // First read of STATUS in the write's data phase
+    @(negedge hclk);
+    hwdata = wdata;
+    hwrite = 1'b0;
+    haddr = REG_STATUS;
+    do
+      @(posedge hclk);
+    while (hready !== 1'b1);
+
+    // Check each read as it completes, with the next address phase already taken
+    reads = 0;
+    clear_read = 0;
+    last = 0;
+    do begin
+      @(negedge hclk);
+      hwdata = $urandom;
+      if (last) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = 12'($urandom);
+      end
+      do
+        @(posedge hclk);
+      while (hready !== 1'b1);
+      status = hrdata;
+      reads++;
+      if (status[0] !== 1'b0 || status[2] !== 1'b1)
+        fail($sformatf("%s: STATUS read %0d reads %h, expected CORE_RESET 0 and CORE_READY 1", text, reads,
+                       status));
+      if (reads == 1 && status[1] !== 1'b1)
+        fail($sformatf("%s: STATUS read right after the write reads %h, CFG_BUSY is not 1", text, status));
+      else if (clear_read == 0 && status[1] !== 1'b1)
+        clear_read = reads;
+      else if (clear_read != 0 && status[1] !== 1'b0)
+        fail($sformatf("%s: CFG_BUSY reads %b at STATUS read %0d, after reading 0 at read %0d", text,
+                       status[1], reads, clear_read));
+      if (!last)
+        last = (clear_read != 0 && reads >= clear_read + 8) || reads >= 400;
+    end while (hsel === 1'b1);
+    ahb_busy = 0;
+    if (clear_read == 0)
+      fail($sformatf("%s: CFG_BUSY still reads 1 after %0d reads of STATUS", text, reads));
+    else
+      $display("[%0t] %s: CFG_BUSY read 1 in %0d back-to-back reads of STATUS, then 0", $realtime, text,
+               clear_read - 1);
+  endtask
+
   // Wait helpers
   task automatic cycles(input int count);
     repeat (count)
@@ -1003,7 +1122,7 @@ module seginus_dma_tb;
   endtask
 
   // Drain window w on its alternate path and bring it back with RETURN
-  task automatic return_window(input int w);
+  task automatic return_window(input int w, input bit busy_check = 0);
     bit [31:0] path;
     int polls;
     ack_pause[1][w] = 0;
@@ -1020,7 +1139,10 @@ module seginus_dma_tb;
     end
     link_ctl[w] = 1'b1;
     cycles(2);
-    ahb_write(REG_RETURN, 32'h1 << w);
+    if (busy_check)
+      busy_after_write(REG_RETURN, 32'h1 << w, $sformatf("RETURN of window %0d", w));
+    else
+      ahb_write(REG_RETURN, 32'h1 << w);
     polls = 0;
     do begin
       ahb_read(REG_PATH, path);
@@ -1113,13 +1235,19 @@ module seginus_dma_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic pulse_fabric_reset();
+  function automatic int fabric_reset_edges();
     real length;
     int edges;
     length = fabric_reset_length();
     edges = $rtoi(length / HCLK_PERIOD);
     if (real'(edges) * HCLK_PERIOD < length - 0.001)
       edges++;
+    return edges;
+  endfunction
+
+  task automatic pulse_fabric_reset();
+    int edges;
+    edges = fabric_reset_edges();
     @(negedge hclk);
     hresetn = 1'b0;
     repeat (edges)
@@ -2706,6 +2834,116 @@ module seginus_dma_tb;
     cycles(300);
   endtask
 
+  // One transfer with its address phase at edge L + offset, where L is the first hclk edge at which
+  // hresetn is sampled low, in a fabric reset of length hclk cycles (first sampled high at L + length).
+  // Kind 0 reads ID, kind 1 writes OFFSET_LO of a window and kind 2 writes IRQ_ENABLE, each written
+  // value then read back.
+  task automatic transfer_across_reset(input int length, input int offset, input int kind);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit [31:0] value;
+    string name;
+    longint low_edge;
+    longint high_edge;
+    longint address_edge;
+    longint done_edge;
+    longint expected_done;
+    int w;
+
+    // Pick the register and a value that differs from its reset value
+    w = $urandom_range(WINDOWS - 1);
+    case (kind)
+      0: begin
+        address = REG_ID;
+        name = "read of ID";
+        data = {16'h5E61, 8'h01, 8'(WINDOWS)};
+        mask = '1;
+      end
+      1: begin
+        address = REG_OFFSET + 12'(8 * w);
+        name = $sformatf("write of OFFSET_LO[%0d]", w);
+        data = {8'(length), 8'(offset), 16'($urandom) | 16'h1};
+        mask = '1;
+      end
+      default: begin
+        address = REG_IRQ_ENABLE;
+        name = "write of IRQ_ENABLE";
+        data = {28'($urandom), 4'(offset % 15 + 1)};
+        mask = 32'hF;
+      end
+    endcase
+
+    // Let the block run out of reset for a while
+    wait_fabric_ready();
+    hcycles(8 + $urandom_range(8));
+    while (ahb_busy)
+      @(posedge hclk);
+
+    @(negedge hclk);
+    low_edge = hcycle + 1;
+    high_edge = low_edge + length;
+    hresetn = 1'b0;
+    fork
+      begin
+        repeat (length)
+          @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (offset)
+          @(negedge hclk);
+        ahb_timed(kind != 0, address, data, value, address_edge, done_edge);
+      end
+    join
+    fabric_reset_shadow();
+    if (hrst_low_edge != low_edge || hrst_high_edge != high_edge)
+      fail($sformatf("reset_transfer: hresetn sampled low at edge %0d and high at %0d, planned %0d and %0d",
+                     hrst_low_edge, hrst_high_edge, low_edge, high_edge));
+
+    // Expect wait states up to edge H+4, the first at which hreadyout is sampled high again
+    expected_done = (low_edge + offset + 1 > high_edge + 4) ? low_edge + offset + 1 : high_edge + 4;
+    if (address_edge != low_edge + offset)
+      fail($sformatf("reset_transfer: %s planned at edge L+%0d has its address phase at L+%0d", name, offset,
+                     address_edge - low_edge));
+    else if (done_edge != expected_done)
+      fail($sformatf("reset_transfer: %s at edge L+%0d, reset of %0d cycles, completes at L+%0d, expected L+%0d",
+                     name, offset, length, done_edge - low_edge, expected_done - low_edge));
+
+    // Check the read, or read the written value back
+    if (kind != 0) begin
+      ahb_read(address, value);
+      if (kind == 1)
+        staged_offset[w][31:0] = data;
+    end
+    if ((value & mask) !== (data & mask))
+      fail($sformatf("reset_transfer: %s at edge L+%0d, reset of %0d cycles, reads %h, expected %h (mask %h)",
+                     name, offset, length, value, data, mask));
+  endtask
+
+  // Register transfers around a fabric reset alone, on a bus with a default slave
+  task automatic run_reset_transfer();
+    int shortest;
+    acks_normal();
+    traffic(300, ALL_WINDOWS);
+    cycles(100);
+    shortest = fabric_reset_edges();
+    bus_shared = 1;
+
+    // Every address phase from L+2 to H+4, one fabric reset per transfer
+    for (int length = shortest; length <= shortest + 1; length++) begin
+      $display("[%0t] reset_transfer: fabric resets of %0d hclk cycles, address phases at L+2 to L+%0d",
+               $realtime, length, length + 4);
+      for (int offset = 2; offset <= length + 4; offset++)
+        for (int kind = 0; kind < 3; kind++)
+          transfer_across_reset(length, offset, kind);
+    end
+    bus_shared = 0;
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    expect_generation(model.generation, "reset_transfer");
+    ingress_on = 0;
+  endtask
+
   // Fill window w with 128 writes from an empty start and give its first sequence
   task automatic fill_window(input int w, output bit [15:0] first);
     settle_window(w);
@@ -3191,6 +3429,28 @@ module seginus_dma_tb;
       hcycles(4);
     end
     ahb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // STATUS.CFG_BUSY read right behind COMMIT and RETURN writes
+  task automatic run_status_busy();
+    acks_normal();
+    for (int round = 0; round < 4; round++) begin
+      int w;
+      bit [63:0] value;
+      w = $urandom_range(WINDOWS - 1);
+      value = {$urandom, $urandom};
+      $display("[%0t] status_busy: COMMIT of a new offset for window %0d", $realtime, w);
+      write_offset(w, value);
+      hcycles(2 + round);
+      busy_after_write(REG_COMMIT, 32'h1, "COMMIT");
+      for (int i = 0; i < 16; i++)
+        committed_offset[i] = staged_offset[i];
+
+      // The core holds the set once CFG_BUSY reads 0
+      model.set_offset(w, value);
+      probe_translation(w, 4, "status_busy");
+      return_window(w, 1);
+    end
   endtask
 
   // Acknowledgments from before a core reset
@@ -3692,6 +3952,8 @@ module seginus_dma_tb;
         "flush_boundary": run_flush_boundary();
         "ecc_inject": run_ecc_inject();
         "ecc_count": run_ecc_count();
+        "reset_transfer": run_reset_transfer();
+        "status_busy": run_status_busy();
         default: begin
           known = 0;
           fail($sformatf("unknown test %s", test_name));
