@@ -16,6 +16,10 @@ the sign-off configuration and the layout picture) before the kit-update ECO.
 Item R25 comes from a review of release 1.0 for its cell count, and R26 from
 the kit-update measurement of release 1.1.
 
+Items R27 to R30 come from a check of release 1.2 against the interface
+specification, the design specification's clock crossings and a
+standard-strict compiler.
+
 Items W1 to W5 come from a check of the plan for the eight-window derivative
 ``seginus_dma_w8`` before its outline is frozen. D1 covers the derivative as
 a whole, and D2 names the bench runs that changed when the bench began to
@@ -286,6 +290,53 @@ take the window count from the design file.
        the RTL in the whole runs; ``make eco-measure``
        (``measure-i2``, ``measure-j3``); runs ``route-j1`` to ``route-j3``
        (*Ready-port margin*)
+   * - R27
+     - With ``hresetn`` held low for 8 ``hclk`` cycles, a read of ``ID`` or a
+       write of ``OFFSET_LO[0]`` whose address phase came while the fabric
+       logic was in reset (``hready`` high from another slave) was held by
+       ``hreadyout`` and then completed with read data 0, or without its
+       write. The target cleared its data phase in reset and formed read data
+       only at the address phase.
+     - Serious
+     - The data phase stays pending through the wait states, and a held read
+       takes its data from the held address at the edge where ``hreadyout``
+       rises. The target drops a pending transfer only while the core is in
+       reset as well, since only then can it clear the unknown data phase
+       after power-up.
+     - ``reset_transfer`` (a read and a write at every ``hclk`` edge of a
+       fabric reset of minimum length and of the first cycles after it, at
+       both window counts), which fails on release 1.2's RTL
+   * - R28
+     - The read of ``STATUS`` directly after a ``COMMIT`` write, or after a
+       ``RETURN`` write for a window on its alternate path, showed
+       ``CFG_BUSY`` 0, although the delivery was pending.
+     - Moderate
+     - ``STATUS`` includes a ``COMMIT`` write, and a ``RETURN`` write that
+       requests a window, of the current data phase.
+     - ``status_busy``, which fails on release 1.2's RTL
+   * - R29
+     - ``dma_egress_alternate`` used ``read_offset`` ahead of its
+       declaration, which a standard-strict simulator or linter refuses.
+       Synthesis only warned, and the simulator accepted it.
+     - Minor
+     - The declaration comes before its use. Every module compiles in a
+       standard-strict compiler at three and eight windows.
+     - ``make rtl-strict`` in CI, with the failing case of
+       ``make rtl-strict-cases``
+   * - R30
+     - Both modes bounded each clock crossing to two core periods, twice the
+       specification's one core period, so held data settled at capture only
+       by the request path's own delay and the clock skew.
+     - Moderate
+     - Each direction is bounded to one core period of the mode, 888 ps in
+       ``func`` and 10 ns in ``shift``. Each scan pin is timed against the
+       clock of its own chain alone (the ``hclk`` chain takes scan port 15),
+       because a pin timed against both clocks reached the other clock's
+       registers with half a fabric period of input delay, more than the new
+       bound.
+     - The slack checks of the whole sign-off run of each level and the
+       flow's final timing (runs named in *Register transfers through a
+       fabric reset*)
    * - W1
      - Built flat at eight windows, the derivative may need more memory in
        sign-off than the machine has, and the split into two levels would then

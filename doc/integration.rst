@@ -92,8 +92,8 @@ own port-register check at SS with each level's sign-off parasitics.
 inside the block. The block meets its port budgets against its own clock
 arrival: input delays of 355 ps on the west edge and 445 ps on the east
 edge, output delays of 400 ps on the east edge, and 1.1 ns in and out on the
-AHB pins. Every port is registered inside the block, so no path runs from an
-input to an output.
+AHB pins, ``irq`` and ``hresetn``. Every port is registered inside the
+block, so no path runs from an input to an output.
 
 Resets
 ------
@@ -117,7 +117,8 @@ Test
 
 In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks at up
 to 100 MHz. Each ``scan_in[i]`` feeds one chain that ends at ``scan_out[i]``.
-Fifteen chains are on ``clk`` and one is on ``hclk``. Every flop of the
+The chains of ports 0 to 14 are on ``clk`` and the chain of port 15 is on
+``hclk``, at every level. Every flop of the
 block is an ``SDFH`` with only a ``QN`` output, so a chain inverts the data
 once per flop. The chain report of the layout flow
 (``build/seginus_dma/reports/scan_chains.rpt``) gives each chain's clock,

@@ -42,7 +42,8 @@ Clocks and resets
      - Scan shift enable and test mode. Hold both at 0 in functional use.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - Scan chains. In functional mode ``scan_out`` carries the last flop
+     - Scan chains, ``scan_in[i]`` to ``scan_out[i]``: 0 to 14 on ``clk``,
+       15 on ``hclk``. In functional mode ``scan_out`` carries the last flop
        of each chain and has no meaning.
 
 Both clocks must run while either reset is asserted.
@@ -123,9 +124,9 @@ it must use has no free line, or its window is on its primary path and the
 primary egress buffer is full. ``in_ready`` is driven from a flop, so it falls
 one edge after the buffer fills and up to two writes are taken after the
 issue stage stalls. The engine takes one write per cycle while the issue
-stage does not stall. Writes
-leave in the order accepted; a write that cannot issue holds up the writes
-behind it, whatever their window.
+stage does not stall, and without a stall a write issues two edges after it
+is accepted. Writes leave in the order accepted; a write that cannot issue
+holds up the writes behind it, whatever their window.
 
 Primary egress (east edge)
 --------------------------
@@ -171,7 +172,10 @@ translated by the window's offset and the data after SEC-DED correction.
    * - 63:0
      - ``addr``
      - Primary egress: the ingress address. Alternate egress: the ingress
-       address plus the window's ``OFFSET``, modulo 2\ :sup:`64`.
+       address plus the window's ``OFFSET``, modulo 2\ :sup:`64`, taken
+       when the line is read from the replay buffer. Lines read after
+       ``STATUS.CFG_BUSY`` reads 0 carry the new offsets, and a line read
+       earlier may carry the old ones.
    * - 70:64
      - ``len``
      - As in the ingress header.
@@ -277,9 +281,12 @@ ignored, even where the slot that such a sequence used now holds a later
 write. A flush moves the window's flush watermark to ``seq``: every sequence
 from the window's oldest up to but not including ``seq`` is then covered. A
 flush whose ``seq`` lies from the oldest sequence up to the present watermark
-changes nothing and is not counted as dropped. One whose ``seq`` lies below
-the oldest sequence is outside the range, so it is dropped and counted. A confirm of a sequence that is already confirmed or
-covered changes nothing.
+changes nothing. One whose ``seq`` lies below the oldest sequence is outside
+the range, so it is dropped and counted. A confirm of a sequence that is
+already confirmed or covered changes nothing. Whether an acknowledgment that
+names only writes already confirmed or covered is counted in
+``ACKS_DROPPED`` is free, because that depends on when those writes are
+released.
 
 Confirmed and covered writes are released in sequence order from the oldest,
 at up to two lines per cycle over all windows, and their slots and lines are
@@ -299,25 +306,27 @@ Failover
 Failover is level-sensitive. At every edge at which ``link_up[w]`` is sampled
 low while window ``w`` is on its primary path, the engine moves the window to
 its alternate path, advances its epoch and counts a failover in
-``FAILOVERS``. The snapshot is the set of the window's writes that are issued
-but neither confirmed nor covered at that point. From then on the alternate
-reader sends, in sequence order from the window's oldest write, every write
-of the window that is neither confirmed nor covered when the reader reaches
-it, on the alternate egress. It goes on through the window's later writes for
-as long as the window stays on its alternate path, so the snapshot always
-leaves before newer writes. No write of the window leaves on the primary
-egress once the failover has taken effect. Writes that were issued before the
-failover and still wait in the primary egress buffer do leave on the primary
-egress; they are also part of the snapshot and are sent again.
+``FAILOVERS``. The failover takes effect at edge 1, the edge after the one at
+which ``link_up[w]`` is sampled low (edge 0). The snapshot is the set of the
+window's writes that are issued but neither confirmed nor covered at that
+point. From then on the alternate reader sends, in sequence order from the
+window's oldest write, every write of the window that is neither confirmed
+nor covered when the reader reaches it, on the alternate egress. It goes on
+through the window's later writes for as long as the window stays on its
+alternate path, so the snapshot always leaves before newer writes.
 
-Failover latency counts rising edges of ``clk`` from the edge at which
-``link_up[w]`` is first sampled low (edge 0) to the edge at which ``ae_valid``
-is first driven high with the window's first re-issued line. The bound of 14
-edges is for an uncontended failover: one window fails over, the alternate
-egress is ready (``ae_ready`` high from edge 0 to the first line), and no
-other window on its alternate path has a line to send, counting a line already
-held in the alternate egress buffer. ``ae_valid`` then rises with the first
-line at edge 11.
+A write of the window issued up to edge 1 still goes to the primary egress
+buffer and leaves on the primary egress. It is also part of the snapshot.
+A write accepted at edge 0 or later leaves on the primary
+egress only after the window has returned.
+
+Failover latency counts rising edges of ``clk`` from edge 0 to the edge at
+which ``ae_valid`` is first driven high with the window's first re-issued
+line. The bound of 14 edges is for an uncontended failover: one window fails
+over, the alternate egress is ready (``ae_ready`` high from edge 0 to the
+first line), and no other window on its alternate path has a line to send,
+counting a line already held in the alternate egress buffer. ``ae_valid``
+then rises with the first line at edge 11.
 
 The alternate reader sends at most one line per cycle over all windows on
 their alternate paths and serves them in round-robin order. It takes the
@@ -345,8 +354,9 @@ outstanding (every write released). It then takes effect at the next edge: the
 window goes back to its primary path, its epoch advances and
 ``IRQ_STATUS.RETURNED`` is set. If the link falls while the request waits,
 the request still waits, and it takes effect only once the link is up again
-and the window has drained. A request for a window that is already on its
-primary path is discarded.
+and the window has drained. A request is judged when it reaches the core,
+before ``STATUS.CFG_BUSY`` reads 0 again. It is discarded if its window is
+then on its primary path.
 
 Where requests meet
 -------------------
@@ -385,7 +395,8 @@ Where requests meet
        the first (for example two bad writes in adjacent cycles)
      - The events are merged. The ``IRQ_STATUS`` bit is set once, and no
        event is lost when the first has already been cleared.
-   * - A register write arrives while the core is in reset
+   * - A register write arrives while the core is in reset and the fabric
+       logic is not
      - It completes normally in the fabric domain. A ``COMMIT`` is delivered
        once the core leaves reset. A ``RETURN`` written while the core is in
        reset is discarded, because a core reset puts every window on its
@@ -405,13 +416,21 @@ all on ``hclk``. A transfer starts when ``hsel``, ``hready`` and
 ``htrans[1]`` are high. Every access is taken as a 32-bit access to the word
 that holds ``haddr``; ``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are
 ignored. ``hresp`` is always 0 (OKAY). An address that the map does not list
-reads 0 and ignores writes. A read that directly follows a write to the same
-register returns the value written.
+reads 0 and ignores writes. A read that directly follows a write sees it:
+``OFFSET_LO``, ``OFFSET_HI`` and ``IRQ_ENABLE`` return the value written,
+``IRQ_STATUS`` the bits left after the clear, ``RETURN`` the new requests,
+and ``STATUS`` the ``CFG_BUSY`` that a ``COMMIT`` or ``RETURN`` write sets.
 
 ``hreadyout`` is high except while the fabric logic is in reset, which lasts
 until three ``hclk`` edges after ``hresetn`` is sampled high. A transfer that
 starts in that time is held with wait states and completes normally once the
-logic is out of reset.
+logic is out of reset, unless the core is in reset as well. A held transfer
+is dropped at any ``hclk`` edge at which ``hready`` is low, the fabric logic
+is in reset and the fabric sees the core in reset (as ``STATUS.CORE_RESET``
+shows it). It then completes without effect: a read returns 0 and a write is
+ignored. The target drops a pending transfer only while both domains are in
+reset, because that is the only state in which it can clear the unknown data
+phase after power-up. In a fabric reset alone nothing is dropped.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -429,8 +448,10 @@ logic is out of reset.
      - ``STATUS``
      - RO
      - Bit 0 ``CORE_RESET``: the core domain is in reset, as seen from the
-       fabric. Bit 1 ``CFG_BUSY``: a configuration delivery is in flight or
-       pending. Bit 2 ``CORE_READY``: the core has its configuration and
+       fabric. Bit 1 ``CFG_BUSY``: a configuration delivery is pending or in
+       flight. It reads 1 from the read directly after a ``COMMIT`` write,
+       or a ``RETURN`` write that requests a window, until the core holds
+       the set. Bit 2 ``CORE_READY``: the core has its configuration and
        takes writes. Bits 7:4 ``GENERATION``: the reset generation that the
        fabric holds, which is the core's once ``CORE_READY`` reads 1.
    * - 0x008
@@ -443,7 +464,8 @@ logic is out of reset.
      - ``RETURN``
      - RW
      - Write 1 to bit w to request window w's return to its primary path.
-       Writing 0 has no effect. Reads the requests not yet taken effect.
+       Writing 0 has no effect. Reads the requests that have neither taken
+       effect nor been discarded.
    * - 0x010
      - ``PATH``
      - RO
@@ -491,9 +513,12 @@ logic is out of reset.
      - Staged translation offset of window w, bits 63:32.
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset. They are
-kept in the core domain and copied to the fabric domain continuously, so a
-read can lag the core by a few ``hclk`` cycles. ``PATH`` and ``RETURN`` lag
-alike.
+kept in the core domain and copied to the fabric domain continuously. A read
+shows a core event at most 16 ``hclk`` cycles after the ``clk`` edge of the
+event, and so do ``PATH`` and ``RETURN``. An interrupt event sets its
+``IRQ_STATUS`` bit within 16 ``hclk`` cycles. A ``RETURN`` bit whose request
+was discarded or has taken effect reads 0 within 32 ``hclk`` cycles of the
+write or of the return.
 
 ``irq`` is driven from a flop and is high while any enabled ``IRQ_STATUS``
 bit is set. ``irq`` and the ``IRQ_STATUS`` bits are in the fabric domain and
@@ -570,14 +595,18 @@ A reset of one domain alone clears only that domain.
   received, until the next ``COMMIT``. The core side abandons any transfer in
   flight to the fabric. Events in the core while the fabric is in reset are
   not flagged in ``IRQ_STATUS``, and none is flagged twice or invented when
-  the fabric leaves reset. Counters keep counting in the core and read
-  correctly once the fabric is out of reset.
+  the fabric leaves reset. Counters keep counting in the core. After the
+  fabric leaves reset, the counters, ``PATH``, ``RETURN`` and ``GENERATION``
+  read 0 until ``CORE_READY`` reads 1, and correctly from then on. A
+  ``RETURN`` request written before a fabric reset stays in the core if the
+  core has taken it, and ``RETURN`` then shows it again once ``CORE_READY``
+  reads 1. Otherwise it is discarded.
 - Both together. The block starts as after power-up, at generation 1,
   so the crossbar must first drain the acknowledgments of earlier lines.
 
 A register write or read in the first ``hclk`` cycle after ``hresetn`` rises
-is held by ``hreadyout`` and completes. A write offered on ``in_valid`` in the
-first ``clk`` cycle after ``rst_n`` rises waits for ``in_ready``.
+is held by ``hreadyout`` (see Registers). A write offered on ``in_valid`` in
+the first ``clk`` cycle after ``rst_n`` rises waits for ``in_ready``.
 
 Reset generation
 ~~~~~~~~~~~~~~~~

@@ -376,20 +376,23 @@ while at least two windows are releasing.
 
 These rates set the following figures.
 
-================================================= =================================================
-Case                                              Figure
-================================================= =================================================
-Round trip covered at full port rate, all windows 512 lines / 0.875 a cycle = 585 cycles = 520 ns
-One window alone, release limit                   One line every other cycle, 36 GB/s
-One window alone on its alternate path            One line every third cycle, 24 GB/s
-Full window snapshot drained alone                128 x 3 = 384 cycles = 341 ns
-Three or more windows on their alternate paths    One line per cycle, 72 GB/s
-================================================= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Note that a stream of writes to one window alone settles at one line every
-other cycle, because that window releases no faster. To reach the full rate,
-you must spread writes over at least two windows. The sustained testbench run
-spreads its writes over every window.
+   * - Case
+     - Figure
+   * - Round trip covered at full port rate, all windows
+     - 128 x ``WINDOWS`` lines, at most 512, / 0.875 a cycle: 439 cycles
+       (390 ns) at 3 windows, 585 cycles (520 ns) at 8
+   * - One window alone, release limit
+     - One line per cycle, 72 GB/s
+   * - One window alone on its alternate path
+     - One line every third cycle, 24 GB/s
+   * - Full window snapshot drained alone
+     - 128 x 3 = 384 cycles = 341 ns
+   * - Three or more windows on their alternate paths
+     - One line per cycle, 72 GB/s
 
 Memories
 --------
@@ -630,9 +633,8 @@ Ports                                                       Period Outside Left 
 ``in_ready``                                                888    355     506   476       out
 ``pe_*``, ``ae_*`` outputs, ``pa_ready``, ``aa_ready``      888    400     461   431       out
 ``pe_ready``, ``ae_ready``, ``pa_*``, ``aa_*``, ``link_up`` 888    445     416   386       in
-AHB-Lite inputs and outputs, ``irq``                        2,500  1,100   1,325 1,295     both
+AHB-Lite inputs and outputs, ``hresetn``, ``irq``           2,500  1,100   1,325 1,295     both
 ``rst_n``, scan and test pins in ``func``                   888    444     417   387       both
-``hresetn`` in ``func``                                     2,500  1,250   1,175 1,145     in
 Every pin in ``shift`` (``clk`` uncertainty)                10,000 2,000   7,973 7,943     both
 =========================================================== ====== ======= ===== ========= ====
 
@@ -715,7 +717,8 @@ events in adjacent core cycles never cancel. Each domain's reset state
 crosses to the other as a level through ``dma_sync``.
 
 The held-data buses and synchronizer inputs are constrained to a maximum
-data-path delay of one core period (888 ps) rather than cut. The data is held
+data-path delay of one core period of the mode rather than cut, which is
+888 ps in ``func`` and 10 ns in ``shift``. The data is held
 for the whole handshake, and the bound keeps every bit settled before the
 receiver sees the request through its two synchronizer flops. No other timing
 exception is planned.
@@ -768,8 +771,10 @@ data, and the scan shift simulation expects each chain's output inverted once
 per flop.
 
 There are 16 chains, none mixing the two clocks, balanced within each domain
-and stitched in placement order. In ``func`` each ``scan_out`` follows
-the last flop of its chain and has no meaning.
+and stitched in placement order. The ``clk`` chains take scan ports 0 to 14
+and the ``hclk`` chain takes port 15, so the constraints time each scan pin
+against the clock of its chain. In ``func`` each ``scan_out`` follows the
+last flop of its chain and has no meaning.
 
 ========= ================= ====== ============
 Domain    Flops (estimate)  Chains Length
