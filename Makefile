@@ -37,7 +37,7 @@ help:
 	@echo "make eco        kit-update ECO on the frozen database, its GDS and changed-instance report"
 	@echo "make signoff    both levels to GDS and views, a whole sign-off run of each and the own checks"
 	@echo "make views      hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty per corner, SDC, pin order"
-	@echo "make base-compare  the base netlist and both base DEFs against release 1.2"
+	@echo "make base-compare  the base netlist and both base DEFs against the recorded layout runs"
 	@echo "make w8-TARGET  TARGET on the eight-window derivative seginus_dma_w8, such as w8-finish, w8-gds or"
 	@echo "                w8-level-signoff (GDS, whole sign-off run and own checks)"
 
@@ -63,10 +63,16 @@ check-slack: $(PLACE_DEF) $(FINAL_DEF)
 		--count router_violations --count antenna_violations --pending signoff/pending --stage final $(CHECK_SLACK_LEVEL)
 
 # Base levels against release 1.2: the synthesized netlist and both DEFs, bit for bit
-.PHONY: base-compare
-base-compare: $(SYNTH_OUT) $(FINAL_DEF) $(ECO_BUILD)/final.def
-	@echo "base-compare: the base levels against release 1.2 (runs/release_1.2.md5)"
-	@md5sum -c runs/release_1.2.md5
+# The base netlist and both base DEFs against the recorded layout runs; make base-md5 writes the record
+BASE_MD5 := runs/base_layout.md5
+BASE_FILES = $(SYNTH_OUT) $(FINAL_DEF) $(ECO_BUILD)/final.def
+.PHONY: base-compare base-md5
+base-compare: $(BASE_FILES)
+	@echo "base-compare: the base levels against $(BASE_MD5)"
+	@md5sum -c $(BASE_MD5)
+
+base-md5: $(BASE_FILES)
+	md5sum $(BASE_FILES) > $(BASE_MD5)
 
 # Banned masters of the kit update in the level's routed layout
 .PHONY: check-banned level-signoff

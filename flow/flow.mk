@@ -147,7 +147,7 @@ $(FINAL_PICTURE): $(FLOW_STAMPS)/final-picture.sum
 
 # README picture: the routed floorplan, macros named and cells shaded by unit
 LAYOUT_PICTURE ?= doc/images/layout.png
-LAYOUT_RUN ?= route-j3
+LAYOUT_RUN ?= route-k4
 FLOW_INPUTS_layout-picture := flow/layout_picture.py $(FINAL_DEF)
 
 .PHONY: layout-picture

@@ -13,7 +13,7 @@ FLOW_PLATFORM := build/kit_update/platform
 LEVEL_SETTINGS := flow/seginus_dma_w8.tcl
 LEVEL_BANNED := build/kit_update/banned.txt
 FLOW_LEVEL_INPUTS := flow/seginus_dma_w8.tcl build/kit_update/banned.txt build/kit_update/set_rc.tcl
-LAYOUT_RUN := route-w8a
+LAYOUT_RUN := route-w8e
 
 # Sign-off and the equivalence proof
 CONFIG := signoff/seginus_dma_w8.toml
