@@ -260,8 +260,9 @@ take the window count from the design file.
        ports about 8 ps better than sign-off does at FF alone.
      - Moderate
      - No change of the design. Every hold repair pads only the ends under
-       its margin; the margin on the routed design is 6 ps, from the
-       correlation of the flow's extraction with sign-off's parasitics, with
+       its margin; the margin on the routed design is 10 ps (6 ps from the
+       correlation of the flow's extraction with sign-off's parasitics,
+       widened when one scan end of ``route-k3`` read 2.4 ps short), with
        wider margins at the SRAM inputs; the hold repairs time the input
        ports 8 ps earlier; the threshold swap and the final report time with
        sign-off's extractor. ``route-i2`` holds 4,475 hold cells and 82,779

@@ -16,7 +16,7 @@ Block view
 ----------
 
 The block is a rectangle of 197.424 x 255.420 um in both databases (run
-``route-j3``, release 1.2). ``make views`` writes the hand-off views of each level into
+``route-k4``). ``make views`` writes the hand-off views of each level into
 ``build/seginus_dma/views`` and ``build/seginus_dma_eco/views``: the GDS, the
 abstract (LEF), the netlist, the parasitics (SPEF) and a timing model
 (Liberty) for SS and for FF, the constraints of both modes, and the pin order
@@ -136,15 +136,15 @@ Power
      - With the SRAMs, full load (estimate)
      - With the SRAMs, idle (estimate)
    * - ``seginus_dma``
-     - 29.11 mW (sign-off), 28.875 mW (own check)
-     - 1.920 mW (own check)
-     - 93.1 mW
-     - 4.50 mW
+     - 29.54 mW (sign-off), 29.329 mW (own check)
+     - 2.008 mW (own check)
+     - 93.4 mW
+     - 4.59 mW
    * - ``seginus_dma_eco``
-     - 29.72 mW (sign-off), 29.486 mW (own check)
-     - 1.880 mW (own check)
-     - 93.7 mW
-     - 4.46 mW
+     - 30.11 mW (sign-off), 29.909 mW (own check)
+     - 1.935 mW (own check)
+     - 94.0 mW
+     - 4.51 mW
 
 Full load is the bench's sustained workload (577 to 6406 ns) and idle its run
 with links up, clocks running and no writes, both at SS (0.63 V, 100 C) with
@@ -153,8 +153,8 @@ the level's sign-off parasitics. The SRAMs are counted at the specification's
 64 mW in all. While idle, the SRAM clocks are gated and the chip enables are
 off, so the SRAMs draw only the leakage of the kit's view, 128.9 µW each and
 2.578 mW in all, which the own check reads in the idle run of both levels
-(``whole-6``, ``whole-eco-3``). They rest on a typical-only SRAM model and
-are estimates. Sign-off's own total (159.64 mW for ``seginus_dma``) adds those 64 mW to the
+(``whole-7``, ``whole-eco-4``). They rest on a typical-only SRAM model and
+are estimates. Sign-off's own total (160.07 mW for ``seginus_dma``) adds those 64 mW to the
 66.5 mW that the kit's SRAM view already gives, so it counts the SRAMs twice,
 and its IR drop is pessimistic by the same current.
 
@@ -183,7 +183,7 @@ Not signed off
 --------------
 
 Both levels give SIGNOFF PASS in a whole sign-off run, ``seginus_dma`` in
-``whole-6`` and ``seginus_dma_eco`` in ``whole-eco-3``. These are not signed
+``whole-7`` and ``seginus_dma_eco`` in ``whole-eco-4``. These are not signed
 off:
 
 - The SRAM power and the totals that include it: the kit's SRAM view is

@@ -533,8 +533,9 @@ corrected to about 89,000 placed cells then. A measurement of that layout
 flow's margin, because the hold repair pads such ends by default, and that
 the exact extraction of the routed design comes within 3 to 6 ps of
 sign-off's parasitics at the ends near the margin. Every hold repair now pads
-only the ends under its margin, and the margin on the routed design is 6 ps
-where it was 10 ps on the estimates. Of the 4,475 hold cells left, 2,584 are
+only the ends under its margin. The margin on the routed design was set to
+6 ps from that measurement, and is 10 ps since one scan end of ``route-k3``
+read 2.4 ps short at sign-off with 6 ps. Of the 4,475 hold cells left, 2,584 are
 at scan inputs and 1,177 at functional flops. The planned size of the block
 is therefore corrected to about 83,000 placed cells (82,779 in
 ``route-i2``); the ECO level adds its own 1,498.
@@ -544,8 +545,11 @@ longer take their write enables from the ready inputs (see Port budgets),
 and the repairs build smaller distribution trees from those ports. Its hold
 cells fell from 4,475 to 3,273, most of them at scan inputs (2,584 to
 1,523), with a new placement from the new netlist; the cause of that fall
-was not traced. Its ECO adds only 20 cells. The planned size is about
-81,000 placed cells.
+was not traced. Its ECO adds only 20 cells.
+
+The present layout (``route-k4``) holds 82,523 placed cells, 4,725 of them
+hold cells, with the routed hold margin of 10 ps, from 69,385 synthesized
+cells. Its ECO adds 67 cells. The planned size is about 83,000 placed cells.
 
 Floorplan
 ---------
@@ -974,9 +978,10 @@ held the ready paths at their 15 ps aim and no further, and each ready input
 still reached the write enables of its egress store, whose 16 and three
 entries of one line each sit behind their own clock gates: 747 and 180 path
 ends in all. With the store's writes taken off the ready inputs and the
-port paths timed from sign-off's register, ``route-j3`` keeps +26.6 ps from
-``ae_ready`` and +42.1 ps from ``pe_ready`` under the update, with no repair
-(``measure-j3``).
+port paths timed from sign-off's register, the present layout ``route-k4``
+keeps +29.8 ps from ``ae_ready`` and +39.6 ps from ``pe_ready`` under the
+update, with no repair (``measure-k4``; release 1.2's ``route-j3`` kept +26.6
+and +42.1 ps).
 
 The nets expected to suffer most are the long M2 to M4 nets without
 repeaters and the high-fanout nets whose load is mostly wire.
@@ -1034,7 +1039,7 @@ sign-off's, which the base has as well.
      - 3%
      - The part of the estimate that placement and the clock tree take back,
        and in the base also the setup margin for the kit update.
-   * - Hold margins: 5 ps on the estimates, 6 ps on the routed design, 20 and
+   * - Hold margins: 5 ps on the estimates, 10 ps on the routed design, 20 and
        10 ps at the SRAM inputs, input ports timed 8 ps earlier
      - Kept
      - Kept
@@ -1051,8 +1056,7 @@ Eight-window derivative
 RTL, testbench, constraints and flow as the base, in an outline of its own
 and on the updated kit from synthesis on. It needs no ECO. It must be signed
 off at every target of this page, and it is then released beside
-``seginus_dma`` and ``seginus_dma_eco``, which stay as they were released in
-release 1.2.
+``seginus_dma`` and ``seginus_dma_eco``.
 
 Window count
 ~~~~~~~~~~~~
@@ -1062,9 +1066,10 @@ through the define ``DMA_WINDOWS``, which sets ``WINDOWS`` in the top. The top
 defaults it to 3, and the derivative's design file gives ``DMA_WINDOWS=8``.
 Code that only the count needs goes into generate branches on ``WINDOWS``,
 and the branch that 3 takes keeps the base's text. The build compares the
-rebuilt base netlist and both base DEFs with those of release 1.2 (frozen DEF
-MD5 2753c5da..., ECO DEF MD5 201dbada...), so a change for eight windows
-cannot move the released levels unnoticed (run ``base-r13``).
+rebuilt base netlist and both base DEFs with those of the base's recorded
+layout runs (``make base-compare``; ``route-k4``, frozen DEF MD5
+656a1873..., and ``eco-k4``, ECO DEF MD5 8aa5e3da...), so a change for eight
+windows cannot move the base levels unnoticed.
 
 Updated kit
 ~~~~~~~~~~~
