@@ -714,6 +714,156 @@ the core.
      - 0
      - as above
      - as above
+   * - ``route-k1``
+     - 3a545ba with the RTL and constraint changes uncommitted
+     - Clock tree stage stopped: no lone way from a chain's end to its scan output
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - n/a
+     - n/a
+   * - ``route-k2``
+     - as ``route-k1``, with the clock tree stage's fix
+     - Routed; the crossing bound of one core period in both SDCs
+     - +20.4 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - n/a
+     - 31,459 um², 65%
+   * - ``route-w8b``
+     - as ``route-k2``
+     - Routed; scan inputs timed against ``hclk`` into ``clk`` registers at -749.3
+     - -749.3 (flow)
+     - -18,243
+     - +3.4 (flow)
+     - 0
+     - 0
+     - n/a
+     - 38,211 um², 65%
+   * - ``slack-k2``
+     - as ``route-k2``
+     - Sign-off slack on ``route-k2``
+     - +21.8
+     - 0
+     - +0.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``route-w8c``
+     - as ``route-k2``
+     - Exceptions through the scan ports; dropped (they matched no path in sign-off, and openroad crashed on them)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - ``route-k3``, ``route-w8d``
+     - d9da6bb
+     - Routed; each scan pin timed against its chain's clock, ``hclk`` chain on port 15
+     - +20.2, +9.0 (flow)
+     - 0
+     - -2.4, +3.4 (flow)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - ``route-k4``
+     - 95c425e
+     - Routed with a routed hold margin of 10 ps; built twice, bit for bit
+     - +21.0 (flow)
+     - 0
+     - +6.3 (flow)
+     - 0
+     - 0
+     - 82,523
+     - 31,459 um², 65%
+   * - ``route-w8e``
+     - 95c425e
+     - The derivative at the same commit; built twice, bit for bit
+     - +7.0 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - 0
+     - 122,997
+     - 38,222 um², 65%
+   * - ``eco-k4``
+     - 95c425e, on ``route-k4``
+     - Kit-update ECO: 1,199 banned swapped, 67 added, 1,891 resized
+     - +9.1
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 82,590
+     - n/a
+   * - ``slack-k4``
+     - 95c425e, on ``route-k4``
+     - Sign-off slack on ``route-k4``
+     - +22.0
+     - 0
+     - +6.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``measure-k4``
+     - 95c425e, on ``route-k4``
+     - Ready ports under the kit update with no repair: ``ae_ready`` +29.75, ``pe_ready`` +39.62
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``bench-k1``
+     - 1b1f460
+     - The bench with ``reset_transfer`` and ``status_busy``: every entry passes at three and eight windows in Verilator and the four-state simulator; both new runs fail on release 1.2's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``whole-7``
+     - 1b1f460, on ``route-k4``
+     - Whole sign-off run with ``--record``: SIGNOFF PASS
+     - +22.0
+     - 0
+     - +6.3
+     - n/a
+     - 0 (routing check), drc passes
+     - 82,523
+     - 31,220 um², 64%
+   * - ``own-k4``
+     - 4650404, on ``route-k4`` with ``whole-7``'s parasitics
+     - Own checks: scan shift 16 of 16, four-state reset, SLVT 3.7%, idle power 6.85%, port skew 19.0 and 4.9 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``ci-7``
+     - 4650404, clean clone
+     - ``.ci/run`` with an empty HOME, 53 minutes beside ``whole-7`` and ``whole-eco-4``; three DEFs bit for bit
+     - as ``route-k4``, ``route-w8e``
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above
 
 Records: *First synthesis and the choice of WINDOWS* (``synth-w8``,
 ``place-w8``, ``synth-w4``, ``synth-w3``, ``place-w3``), *First routed design*
@@ -734,9 +884,13 @@ margin* (``route-j1`` to ``route-j3``, ``slack-j3``, ``measure-j3``,
 ``store-1``, ``release-eco-3``, ``ci-4``, ``signoff-3``), *Eight-window
 derivative, first pass* (``synth-w8a``, ``route-w8a``, ``base-r13``,
 ``mem-w8a``, ``mem-w8b``, ``own-w8a``, ``whole-w8a``, ``function-r13``,
-``ci-5``, ``base-r14``, ``function-eco-r14``, ``mem-w8c``, ``ci-6``).
+``ci-5``, ``base-r14``, ``function-eco-r14``, ``mem-w8c``, ``ci-6``),
+*Register transfers through a fabric reset* (``route-k1`` to ``route-k4``,
+``route-w8b`` to ``route-w8e``, ``slack-k2``, ``slack-k4``, ``eco-k4``,
+``measure-k4``, ``bench-k1``, ``whole-7``, ``own-k4``, ``whole-eco-4``,
+``whole-w8b``, ``ci-7``).
 
-``runs/signoff.csv`` holds the main figures of ``whole-6`` and, under the
-level ``seginus_dma_eco``, of ``whole-eco-3``. It is written by
-``signoff run signoff/seginus_dma.toml --record`` and is not edited by hand;
-the sign-off's record check holds later runs within 2% of it.
+``runs/signoff.csv`` holds the main figures of ``whole-7`` and, under the
+levels ``seginus_dma_eco`` and ``seginus_dma_w8``, of ``whole-eco-4`` and
+``whole-w8b``. It is written by ``signoff run CONFIG --record`` and is not
+edited by hand; the sign-off's record check holds later runs within 2% of it.

@@ -13,76 +13,102 @@ target. The block is one flat level in ASAP7 at 1.125 GHz, built with
 frozen kit, and `seginus_dma_eco`, the same design taken through a late kit
 update by ECO. A derivative at `WINDOWS` = 8, `seginus_dma_w8`, is built from
 the same RTL, bench and flow on the updated kit, in an outline of its own
-(first pass, not released).
+(not released).
 
 ![Floorplan of the routed frozen design](doc/images/layout.png)
 
-*Routed frozen design of run `route-j3`, drawn by `make layout-picture`:
+*Routed frozen design of run `route-k4`, drawn by `make layout-picture`:
 the SRAMs of replay bank 0 (B0) in the north, bank 1 (B1) in the south, each
 with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 (desc); standard cells shaded by unit. The ECO keeps this floorplan.*
 
-**Status: release 1.2 is made from commit 7958af7 and signed off in full.**
-Both levels give SIGNOFF PASS with `--record` (`whole-6`, `whole-eco-3`),
-with `--release` (`release-3`, `release-eco-3`) and in one `make signoff`
-from a clean clone of 7958af7 with an empty HOME (`signoff-3`), and the own
-checks of both levels pass. Release 1.2 keeps the hold-cell recovery of
-release 1.1 and restores the ready ports' margin under the kit update,
-which release 1.1 had lost. Nothing of the specification is open; open is
-one flow check in `signoff/pending` (below).
+**Status: release 1.2 (commit 7958af7) is the latest release. The RTL,
+bench and constraints have changed since, and every level was laid out
+again on the change; `whole-7` and `whole-eco-4` give SIGNOFF PASS, and the derivative's whole run `whole-w8b` is running.** Four faults of release 1.2
+were mended (design review R27 to R30): a register transfer taken during a
+fabric reset lost its write or read 0, `STATUS.CFG_BUSY` read 0 directly
+after `COMMIT` or `RETURN`, one register was used ahead of its declaration,
+and the clock crossings were bounded to two core periods in place of the
+specification's one. Nothing of the specification is open for the base
+levels; open are two flow checks and the derivative's closure items in
+`signoff/pending` and below.
 
-**The eight-window derivative `seginus_dma_w8` has had its first full pass**
-at commit a98f0ca: RTL frozen with no change for eight windows, outline
-frozen (die 216.486 x 280.800 um, 60,789 um², core 212.166 x 276.480 um at
-61.77% starting utilization), routed to GDS (`route-w8a`) and taken through
-a whole sign-off run (`whole-w8a`), in which 28 checks pass and the record
-check, which needs a run with `--record`, fails and stands in
-`signoff/pending`. Its own checks pass. Its closure and release as 1.3 come
-next; release 1.2 stays the release. The base rebuilds bit for bit as
-release 1.2 (`make base-compare`, `base-r13`, `ci-5`), also on a new
-machine (`base-r14`, `ci-6`).
-
-Figures come from the runs named in each row: `route-j3` and `whole-6` for
-the frozen level, `eco-j3` and `whole-eco-3` for the ECO level, all built at
-commit 40ef3d5 (`whole-6` ran at 1cce94e and `whole-eco-3` at e5a4f3e,
-which add only records and the layout picture to it), and the own checks on
-each with the parasitics of its whole run. Release 1.2's commit 7958af7
-adds only the directed egress-store bench and records to 40ef3d5, and
-rebuilds both databases bit for bit (`ci-4`, `signoff-3`). The run records are in `runs/`: *Ready-port margin* (release 1.2),
-*Hold recovery* and *Release 1.1*, *Closure of the frozen design*,
-*Kit-update ECO*, *Power figures*, *Release 1.0* and the run table *Runs*.
-The derivative's figures come from `route-w8a` and `whole-w8a` at commit
-a98f0ca and its own checks with that run's parasitics, recorded in
-*Eight-window derivative, first pass*.
+Figures come from the runs named in each row: `route-k4` and `whole-7` for
+the frozen level, `eco-k4` and `whole-eco-4` for the ECO level, and
+`route-w8e` and `whole-w8b` for the derivative. All three layouts were built
+at commit 95c425e, and the commits after it change only the bench, documents,
+make targets, CI's tool check, pictures and records; CI (`ci-7`, at 4650404) and `make
+base-compare` rebuild the layouts bit for bit. The own checks of each level
+ran with the parasitics of its whole run. The run records are in `runs/`:
+*Register transfers through a fabric reset* (this change), *Eight-window
+derivative, first pass*, *Ready-port margin* (release 1.2), *Hold recovery*
+and *Release 1.1*, *Closure of the frozen design*, *Kit-update ECO*, *Power
+figures*, *Release 1.0* and the run table *Runs*.
 
 ## Targets against results
 
-| Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) | `seginus_dma_w8` (updated kit, first pass) |
+| Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) | `seginus_dma_w8` (updated kit) |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.1 ps (`whole-6`) | +15.4 ps (`whole-eco-3`) | +8.0 ps (`whole-w8a`) |
-| Hold at FF, both modes | WNS >= 0 | +3.8 ps (`whole-6`) | +3.8 ps (`whole-eco-3`) | +1.8 ps (`whole-w8a`) |
-| Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +26.6 ps, `pe_ready` +42.1 ps (`measure-j3`) | n/a (the ECO repairs them) | n/a (built on the updated kit) |
-| Banned cells of the kit update | none in the ECO | 883 (not banned on this kit) | 0 (`make eco-checks`) | 0 (`make w8-check-banned`) |
-| Skew at port registers | 5% of the period | `clk` 19.3 ps, `hclk` 6.9 ps (own check) | `clk` 21.3 ps, `hclk` 7.3 ps (own check) | `clk` 25.2 ps, `hclk` 11.3 ps (own check) |
-| Insertion delay at port registers, SS | reported | `clk` 282.8 to 321.4 ps, `hclk` 165.1 to 176.1 ps | `clk` 288.5 to 329.4 ps, `hclk` 168.1 to 179.7 ps | `clk` mean 364.8 ps, `hclk` mean 163.7 ps |
-| SLVT share | at most 32% of cells | 3.3% | 2.4% | 1.9% |
-| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.94% (`whole-6`) | VDD 1.76%, VSS 2.02% (`whole-eco-3`) | VDD 2.68%, VSS 1.64% (`whole-w8a`) |
-| Idle standard-cell power | at most 15% of full load | 6.65% (1.920 of 28.875 mW) | 6.38% (1.880 of 29.486 mW) | 8.94% (3.028 of 33.892 mW) |
-| Power, full load, sign-off | reported | 159.64 mW: 29.11 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.43 mW: 29.72 mW of standard cells, 130.72 mW of SRAMs (estimate) | 165.36 mW: 34.07 mW of standard cells, 131.29 mW of SRAMs (estimate) |
-| Failover latency | at most 14 cycles | 11 cycles (bench `failover`) | the same netlist function | 11 cycles uncontended; 18 with all eight windows at once (bound 21) |
-| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same | 1000 (bench `workload`, eight windows) |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.0 ps (`whole-7`) | +14.0 ps (`whole-eco-4`) | +7.0 ps (flow, `route-w8e`); sign-off in `whole-w8b`, running |
+| Hold at FF, both modes | WNS >= 0 | +6.3 ps (`whole-7`) | +7.0 ps (`whole-eco-4`) | +6.8 ps (flow, `route-w8e`); sign-off in `whole-w8b`, running |
+| Clock crossings, each direction | one core period of the mode | 888 ps in `func`, 10 ns in `shift`, met (`whole-7`) | the same, met (`whole-eco-4`) | the same; in the flow met on `route-w8e`, sign-off in `whole-w8b`, running |
+| Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +29.75 ps, `pe_ready` +39.62 ps (`measure-k4`) | n/a (the ECO repairs them) | n/a (built on the updated kit) |
+| Banned cells of the kit update | none in the ECO | 1,199 (not banned on this kit) | 0 (`make eco-checks`) | 0 (`make w8-check-banned`) |
+| Skew at port registers | 5% of the period | `clk` 19.0 ps, `hclk` 4.9 ps (own check) | `clk` 18.9 ps, `hclk` 5.4 ps (own check) | `clk` 28.0 ps, `hclk` 8.6 ps (own check) |
+| Insertion delay at port registers, SS | reported | `clk` 313.6 to 351.4 ps, `hclk` 168.3 to 174.9 ps | `clk` 321.1 to 358.6 ps, `hclk` 171.6 to 178.6 ps | `clk` 333.4 to 382.5 ps, `hclk` 200.7 to 213.5 ps |
+| SLVT share | at most 32% of cells | 3.7% | 2.4% | 2.4% |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.47% (`whole-7`) | VDD 1.76%, VSS 1.54% (`whole-eco-4`) | in `whole-w8b`, running |
+| Idle standard-cell power | at most 15% of full load | 6.85% (2.008 of 29.329 mW) | 6.47% (1.935 of 29.909 mW) | 9.28% (3.118 of 33.592 mW) |
+| Power, full load, sign-off | reported | 160.07 mW: 29.54 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.83 mW: 30.11 mW of standard cells, 130.72 mW of SRAMs (estimate) | in `whole-w8b`, running |
+| Failover latency | at most 14 cycles | 11 cycles (bench `failover`); 13 with all three windows at once | the same netlist function | bench `failover` and `failover_all` pass at eight windows (`bench-k1`); figures in `whole-w8b`, running |
+| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same | bench `workload` passes at eight windows (`bench-k1`); figure in `whole-w8b`, running |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same | one read-modify-write cycle (bench `ack_race`) |
-| Size | about 80,000 placed cells (ceiling 160,000) | 80,632 placed (corrected plan: about 81,000) | 80,652 placed: 20 added by the ECO | 122,034 placed (estimate about 126,000, ceiling 252,000) |
-| Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) | 216.486 x 280.800 um, 60,789 um², 61.77% (frozen; goal to come) |
+| Register transfer during a fabric reset | held, then completes | every edge of a minimum reset and the first edges after it (bench `reset_transfer`) | the same netlist function | the same, at eight windows |
+| Size | about 80,000 placed cells (ceiling 160,000) | 82,523 placed | 82,590 placed: 67 added by the ECO | 122,997 placed (estimate about 126,000, ceiling 252,000) |
+| Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) | 216.486 x 280.800 um, 60,789 um² (at most 60,790), 61.77% (frozen) |
 | Router violations | none | 0 | 0 | 0 |
-| Coverage | 90% of lines and branches | 100%, 100% | the same bench | 100%, 100% (`whole-w8a`) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-6`) | 29 of 30, 20 of 20 (`whole-eco-3`) | 26 of 30, 18 of 20 (`whole-w8a`) |
+| Coverage | 90% of lines and branches | 100%, 100% | the same bench | in `whole-w8b`, running |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-7`) | 29 of 30, 20 of 20 (`whole-eco-4`) | in `whole-w8b`, running |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
 (*Power figures*). The ready ports' margin is the one figure that no check
 of sign-off judges: `make eco-measure` times the frozen database under the
 updated kit with every banned instance swapped and no repair.
+
+## After release 1.2
+
+What changed against release 1.2, and what it gained (*Register transfers
+through a fabric reset*):
+
+- RTL (review rows R27 to R29): a register transfer whose address phase
+  comes while the fabric logic is in reset is held by `hreadyout` and
+  completes with its write or its read data. One held while the core is in
+  reset as well completes without effect, because only then can the target
+  clear its unknown data phase after power-up; a fabric reset alone drops
+  nothing. `STATUS.CFG_BUSY` reads 1 in the read directly after a `COMMIT`
+  or `RETURN` write. `read_offset` is declared before its use, and `make
+  rtl-strict` compiles every module in a standard-strict compiler in CI.
+- Bench: `reset_transfer` (a read and two writes at every `hclk` edge of a
+  minimum fabric reset and the first edges after it, 69 resets) and
+  `status_busy`, which fail on release 1.2's RTL and pass now, at three and
+  eight windows. The run list keeps its twelve entries.
+- Constraints (R30): each clock crossing is bounded to one core period of
+  the mode, 888 ps in `func` and 10 ns in `shift`, in place of two. Each
+  scan pin is timed against the clock of its own chain: the `clk` chains
+  take scan ports 0 to 14 and the `hclk` chain port 15 at every level
+  (*Integration notes*, Test), where release 1.2 gave the `hclk` chain the
+  port that placement chose.
+- Flow: the routed hold repair keeps 10 ps in place of 6 ps, since one scan
+  end read 2.4 ps short at sign-off with 6 ps; each level holds about 1,450
+  more hold cells. The clock-tree stage moves a chain's end past buffers
+  that also drive functional logic.
+- Layout: `route-k4`, `eco-k4` and `route-w8e`, in the frozen outlines.
+  `make base-compare` holds the base netlist and both base DEFs to them.
+
+No ECO script or metal patch of the earlier layouts is left over: the only
+ECO is the kit update of `seginus_dma_eco`, which runs on the new frozen
+layout. Release 1.2's layouts are rebuilt from its own commit, 7958af7.
 
 ## Release 1.2
 
@@ -146,88 +172,82 @@ Each release delivers, for one block used eight times:
 
 Closed:
 
+- The change after release 1.2 (design review R27 to R30) on every level:
+  the bench runs `reset_transfer` and `status_busy` fail on release 1.2's
+  RTL and pass now (`bench-k1`), and `make rtl-strict` compiles every
+  module at both window counts.
+- The frozen design `seginus_dma` on the change: SIGNOFF PASS with
+  `--record` (`whole-7`, 65 minutes, peak 28.8 GB at 8 jobs); own checks
+  passing on it (scan shift 16 of 16 chains, four-state reset, SLVT share,
+  idle power, port-register skew). The ready ports keep +29.75 and
+  +39.62 ps under the kit update with no repair (`measure-k4`).
+- The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record` (`whole-eco-4`,
+  64 minutes, peak 30.2 GB); its own checks passing (no banned instance;
+  macros and supply wiring as frozen; the frozen level's own checks on its
+  database).
+- The eight-window derivative `seginus_dma_w8` on the change: laid out again (`route-w8e`, 0 router
+  violations, built twice bit for bit), equivalence proof, early sign-off,
+  floorplan and scan check, and own checks passing on it (scan shift 16 of
+  16, four-state reset, SLVT 2.4%, idle power 9.28%, port skew 28.0 and
+  8.6 ps, no banned instance); idle power and port skew read the parasitics
+  of a sign-off run of the `parasitics` group alone on `route-w8e`
+  (`build/signoff/w8_para`).
+- CI from a clean clone of 4650404 with an empty HOME (`ci-7`): passed in 53 minutes beside
+  whole sign-off runs, and rebuilt all three DEFs bit for bit as `route-k4`
+  (MD5 656a1873...), `eco-k4` (8aa5e3da...) and `route-w8e` (846245fe...).
 - Release 1.2 (7958af7): SIGNOFF PASS on both levels with `--record`, with
   `--release` and in `make signoff` from a clean clone with an empty HOME
-  (`signoff-3`, 119 minutes, both DEFs rebuilt bit for bit); the own checks
-  of both levels pass in each.
-- Release 1.1 (e8a7d12): the same steps, all passed (`whole-5`,
-  `whole-eco-2`, `release-2`, `release-eco-2`, `signoff-2`).
-- The frozen design `seginus_dma`: SIGNOFF PASS with `--record`
-  (`whole-6`) and with `--release` (`release-3`); own checks passing on it (scan shift 16 of 16 chains,
-  four-state reset, SLVT share, idle power, port-register skew).
-- The kit-update ECO `seginus_dma_eco` on it: SIGNOFF PASS with `--record`
-  (`whole-eco-3`) and with `--release` (`release-eco-3`); its own checks passing (no banned instance; macros and
-  supply wiring as frozen; the frozen level's own checks on its database).
-- The ready ports' margin under the kit update, restored above release
-  1.0's (`measure-j3`), with review row R26.
-- CI: the directed egress-store bench, both levels' layouts, the
-  equivalence proofs and early sign-off from a clean clone with an empty
-  HOME: 28 minutes at commit 7958af7 beside a whole sign-off run (`ci-4`),
-  which rebuilt both DEFs bit for bit as `route-j3` (MD5 2753c5da...) and
-  `eco-j3` (MD5 201dbada...).
-
-- The eight-window derivative's first pass: RTL and outline frozen,
-  layout routed to GDS with 0 router violations (`route-w8a`), whole
-  sign-off run with 28 checks passed (`whole-w8a`), equivalence proof, early
-  sign-off, and own checks passing on it (scan shift 16 of 16, four-state
-  reset, SLVT 1.9%, idle 8.94%, port skew, no banned instance, floorplan).
-  Sign-off's memory: `slack`, `ir` and `gatesim` with four jobs peaked at
-  14.9 GB (`mem-w8c`, all three passed) and the whole run at 8 jobs at
-  43.0 GB, and the flat level was kept (*Eight-window derivative, first
-  pass*).
-- The base levels with the bench that takes the count from the design
-  file: rebuilt bit for bit as release 1.2 (`make base-compare` in CI) and
-  their function checks passed again (`function-r13` on the frozen level,
-  `function-eco-r14` on the ECO level, mutants 29 of 30 and 20 of 20 on
-  each).
-- CI with the derivative: 40 minutes from a clean clone of a98f0ca with an
-  empty HOME (`ci-5`), beside a whole sign-off run, and 44 minutes from a
-  clean clone of 94fe266 on a new machine (`ci-6`); all three DEFs rebuilt
-  bit for bit each time (`route-w8a` MD5 f8530140...).
+  (`signoff-3`); the own checks of both levels passed in each. Release 1.1
+  (e8a7d12): the same steps, all passed.
 
 Open:
 
-- `seginus_dma_w8:record` in `signoff/pending`: the derivative has no row
-  in `runs/signoff.csv` until a whole run with `--record` at its closure.
-  It is the only check of `whole-w8a` that failed.
-- Six mutants survive at eight windows (four of the whole draw, two of the
-  control draw), each listed in the run record; each needs a better test
-  in the derivative's closure.
-- The derivative's die-area goal is not in its limits yet, and its hand-off
-  views are not built; both come with its closure.
-- `flow_hold_place_w8` in `signoff/pending`: -9.5 ps after placement with
-  ideal clocks on `route-w8a`, repaired after the clock tree, as on the base.
-- `flow_hold_place` in `signoff/pending`: the flow's own check of hold after
-  placement reads -9.3 ps with ideal clocks (`route-j3`). Hold is repaired
-  after the clock tree, and sign-off passes hold on both levels; the row is
-  not a sign-off item.
+- The derivative's whole sign-off run with `--record` on `route-w8e`
+  (`whole-w8b`) is running; until it ends, the derivative is not signed off
+  on the change. Its earlier pass (`whole-w8a`) was on the layout before
+  this change.
+- `flow_hold_place` and `flow_hold_place_w8` in `signoff/pending`: the
+  flow's own check of hold after placement reads -10.5 ps (`route-k4`) and
+  -9.4 ps (`route-w8e`) with ideal clocks. Hold is repaired after the clock
+  tree, and sign-off passes hold on every level; the rows are not sign-off
+  items.
+- The derivative's hand-off views are not built, and six mutants that
+  survived its first pass (*Eight-window derivative, first pass*) have no
+  better test yet; both belong to its closure and release as 1.3.
 
 Weaknesses, listed and not hidden:
 
-- The derivative's margins are thin: setup +8.0 ps and hold +1.8 ps at
-  sign-off, and VDD drop 2.68% of the 3% limit, at a clock buffer of the
-  SRAM tree between bump rows (`whole-w8a`).
+- A register transfer held while the core is also in reset completes
+  without effect (*Seginus-dma interface*, Registers). The target has no
+  state defined at power-up, so it cannot tell such a transfer from its
+  unknown data phase after power-up; the bench tests fabric resets alone.
+- The four-state reset check watches the control outputs only: it passes
+  also on a copy of the RTL that keeps an unknown data phase through
+  power-up, so it does not cover that part of the register fix.
+- `status_busy` cannot see the edge at which the core takes the set, so a
+  `CFG_BUSY` that cleared a few `hclk` cycles early would pass; it checks
+  the new offsets afterwards. `reset_transfer` uses a default slave only,
+  one transfer per reset and one phase between the clocks.
+- The derivative's setup margin is thin: setup +7.0 ps in the flow on `route-w8e`,
+  below the 8 ps that its settings aim for.
 - Sign-off's whole run of the derivative needs about 43 GB at 8 jobs on a
   48 GB machine; nothing else heavy can run beside it.
 - The testbench cannot see the reclaim arbiters, so eight offers a cycle is
   inferred from the acknowledgment timing; `failover_all` starts the
   round-robin only from window 0, since the ports cannot set another start.
-
-- One mutant of 30 survives on both levels: a window clock gate's test
+- One mutant of 30 survives on the base levels: a window clock gate's test
   enable held at 1 changes no register that the bench can see (*Design
   review*, R22).
 - SRAM power is an estimate on a typical-only model, and sign-off's total
   counts the SRAMs twice (*Power figures*).
-- Hold at sign-off is +3.8 ps on the frozen level: the routed margin covers
-  the measured difference between the flow's extraction and sign-off's
-  parasitics at the ends near it (up to 3 ps under 20 ps of slack, 6 ps
-  under 30 ps), with little more in hand. A later change of the extraction
-  or of the repairs needs the correlation measured again (`make
-  hold-measure`).
+- Hold: the routed repair keeps 10 ps on the exact extraction, since one
+  scan end of `route-k3` read 2.4 ps short at sign-off with 6 ps. The
+  correlation of the two extractions was not measured again end by end
+  (`make hold-measure`), so the margin rests on that one end.
 - The register from which the port delays count is the one whose clock
   lies nearest the mean, and a small change of the layout can pick another
   whose late arrival differs by a few ps (2.6 ps in one run of
-  *Ready-port margin*). The flow now times the ports from sign-off's pick at
+  *Ready-port margin*). The flow times the ports from sign-off's pick at
   SS, and at FF the hold repairs allow 8 ps; the margins of the ports are
   what covers the rest.
 - `make eco-measure` still reads the port delays from the flow's own pick,
@@ -242,21 +262,26 @@ The test command is:
 make ci
 ```
 
-It runs the sign-off function checks on the RTL (design, bench, coverage and
-mutants), the directed egress-store bench and its faulted copies, synthesis and the layout flow through detailed routing, the early
+It compiles the RTL in a standard-strict compiler at three and eight windows
+and sees the compiler refuse a faulted copy, runs the sign-off function
+checks on the RTL (design, bench, coverage and mutants), the directed
+egress-store bench and its faulted copies, synthesis and the layout flow
+through detailed routing, the early
 sign-off run on the placed design, the equivalence proof of the routed
 netlist, the floorplan and scan check, the check of slack, overflow and router
 and antenna violations against `signoff/pending`, and then the ECO on the
 routed database, the equivalence proof of its netlist, the early sign-off run
 of the ECO level and the ECO's own checks. It then compares the base
-netlist and both base DEFs with release 1.2 (`make base-compare`) and builds
+netlist and both base DEFs with `route-k4` and `eco-k4` (`make
+base-compare`) and builds
 the eight-window derivative through detailed routing with its early
 sign-off, equivalence proof, floorplan and scan check and slack check.
 `.ci/run` calls it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-the tools listed in the tool notes (*Tools*, in the tools folder) (synthesis, place and route,
-simulation, equivalence). Make `build/` a link to a folder outside the
+the tools listed in the tool notes (*Tools*, in the tools folder): synthesis,
+place and route, simulation, equivalence, and Icarus Verilog for the strict
+compile. Make `build/` a link to a folder outside the
 checkout if you want results to survive a new checkout; every stage is redone
 only when the content of its inputs changes.
 
@@ -271,13 +296,14 @@ only when the content of its inputs changes.
 | `make hold-measure` | every repair of the frozen flow traced for the hold cells it adds, and hold compared end by end between the flow's views and sign-off's parasitics (`MEASURE_SPEF`) |
 | `make layout-picture`, `make picture` | the floorplan picture above; placement picture |
 | `make scan-shift`, `make xprop`, `make slvt`, `make idle-power`, `make port-skew`, `make own-checks` | own checks of scan chains, unknowns after reset, SLVT share, idle power and port-register skew, all of them; `make eco-own-checks` runs them on the ECO database |
+| `make rtl-strict`, `make rtl-strict-cases` | the RTL in a standard-strict compiler at three and eight windows, and a faulted copy that it must refuse |
 | `make egress-store`, `make egress-store-cases` | directed bench of the two egress stores, and the faulted copies that must fail it |
 | `make sim-verilator`, `make sim` | the twelve bench run entries in Verilator and in the four-state simulator |
 | `make views` | hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty for SS and FF, SDC by mode, pin order |
 | `make function` | sign-off checks that need only the sources |
 | `make model` | protocol models (outside CI) |
 | `make signoff` | both levels to the GDS and views, a whole sign-off run of each, then the own checks of each |
-| `make base-compare` | the base netlist and both base DEFs against release 1.2, bit for bit |
+| `make base-compare`, `make base-md5` | the base netlist and both base DEFs against `runs/base_layout.md5` (`route-k4`, `eco-k4`), bit for bit; the second writes that file |
 | `make w8-TARGET` | any target above on the eight-window derivative, such as `w8-finish`, `w8-gds`, `w8-own-checks`, `w8-check-banned`; `w8-level-signoff` builds its GDS, runs its whole sign-off and its own checks |
 
 ## Layout of the repository
