@@ -204,7 +204,7 @@ Open:
 
 - The derivative's whole sign-off run with `--record` on `route-w8e`
   (`whole-w8b`) is running; until it ends, the derivative is not signed off
-  on the change. Its earlier pass (`whole-w8a`) was on the layout before
+  on the change, and `seginus_dma_w8:record` stands in `signoff/pending`. Its earlier pass (`whole-w8a`) was on the layout before
   this change.
 - `flow_hold_place` and `flow_hold_place_w8` in `signoff/pending`: the
   flow's own check of hold after placement reads -10.5 ps (`route-k4`) and
