@@ -187,11 +187,23 @@ folder, one run at a time, and the own checks ran with its parasitics.
    PASS  mutants      2 of 2 items passed, 3892 s
    SIGNOFF PASS seginus_dma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``whole-w8b`` (``signoff run signoff/seginus_dma_w8.toml --record -j 8``)
-started at 12:57 on ``route-w8e`` and had not ended when this record was
-written. The derivative's idle power and port skew below read the parasitics
-of a run of the ``parasitics`` group alone on the same DEF
-(``build/signoff/w8_para``, 26 minutes).
+.. code-block:: text
+
+   whole-w8b, signoff run signoff/seginus_dma_w8.toml --record -j 8, 109 minutes
+   PASS  slack        36 of 36 items passed, 2103 s
+   PASS  gatesim      24 of 24 items passed, 4092 s
+   PASS  mutants      2 of 2 items passed, 4112 s
+   PASS  ir           2 of 2 items passed, 5855 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS seginus_dma_w8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The derivative passes its die-area goal (60,789 of at most 60,790 um²), and
+its record row is written, so ``seginus_dma_w8:record`` left the pending
+list. Its VDD drop is 2.94% of the 3% limit, at a cell near the north edge.
+The same six mutants survive at eight windows as in its first pass. Its idle
+power and port skew below read the parasitics of a run of the
+``parasitics`` group alone on the same DEF (``build/signoff/w8_para``, 26
+minutes), whose SS parasitics equal ``whole-w8b``'s but for the date line.
 
 .. list-table::
    :header-rows: 1
@@ -205,42 +217,42 @@ of a run of the ``parasitics`` group alone on the same DEF
      - +22.1
      - +22.0
      - +14.0
-     - running
+     - +9.1
    * - Hold WNS, FF (ps)
      - +3.8
      - +6.3
      - +7.0
-     - running
+     - +6.8
    * - Longest crossing bound (``max_delays_ns``, both modes)
      - 21.776 ns
      - 10.888 ns
      - 10.888 ns
-     - running
+     - 10.888 ns
    * - Static IR drop, VDD and VSS
      - 1.75%, 1.94%
      - 1.75%, 1.47%
      - 1.76%, 1.54%
-     - running
+     - 2.94%, 1.65%
    * - Power, full load (mW)
      - 159.64
      - 160.07
      - 160.83
-     - running
+     - 165.26
    * - Mutants, all and control
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
-     - running
+     - 26 of 30, 18 of 20
    * - Placed cells
      - 80,632
      - 82,523
      - 82,590
-     - running
+     - 122,997
    * - Peak memory of the run
      - not measured
      - 28.8 GB
      - 30.2 GB
-     - running
+     - not measured by process (summed RSS 46.3 GB)
 
 The one survivor of the base levels is R22's, as in release 1.2. The
 contended failover at three windows takes 13 cycles, which the record now

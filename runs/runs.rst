@@ -854,6 +854,26 @@ the core.
      - n/a
      - n/a
      - n/a
+   * - ``whole-eco-4``
+     - 4650404, on ``eco-k4``
+     - Whole sign-off run of ``seginus_dma_eco`` with ``--record``: SIGNOFF PASS
+     - +14.0
+     - 0
+     - +7.0
+     - n/a
+     - 0 (routing check), drc passes
+     - 82,590
+     - n/a
+   * - ``whole-w8b``
+     - 4650404, on ``route-w8e``
+     - Whole sign-off run of ``seginus_dma_w8`` with ``--record``: SIGNOFF PASS
+     - +9.1
+     - 0
+     - +6.8
+     - n/a
+     - 0 (routing check), drc passes
+     - 122,997
+     - n/a
    * - ``ci-7``
      - 4650404, clean clone
      - ``.ci/run`` with an empty HOME, 53 minutes beside ``whole-7`` and ``whole-eco-4``; three DEFs bit for bit

@@ -24,7 +24,7 @@ with eight data lanes (L0 to L7), a check macro (chk) and a descriptor macro
 
 **Status: release 1.2 (commit 7958af7) is the latest release. The RTL,
 bench and constraints have changed since, and every level was laid out
-again on the change; `whole-7` and `whole-eco-4` give SIGNOFF PASS, and the derivative's whole run `whole-w8b` is running.** Four faults of release 1.2
+again and signed off on the change: `whole-7`, `whole-eco-4` and `whole-w8b` give SIGNOFF PASS with `--record`.** Four faults of release 1.2
 were mended (design review R27 to R30): a register transfer taken during a
 fabric reset lost its write or read 0, `STATUS.CFG_BUSY` read 0 directly
 after `COMMIT` or `RETURN`, one register was used ahead of its declaration,
@@ -49,26 +49,26 @@ figures*, *Release 1.0* and the run table *Runs*.
 
 | Target | Specification | `seginus_dma` (frozen kit) | `seginus_dma_eco` (updated kit) | `seginus_dma_w8` (updated kit) |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.0 ps (`whole-7`) | +14.0 ps (`whole-eco-4`) | +7.0 ps (flow, `route-w8e`); sign-off in `whole-w8b`, running |
-| Hold at FF, both modes | WNS >= 0 | +6.3 ps (`whole-7`) | +7.0 ps (`whole-eco-4`) | +6.8 ps (flow, `route-w8e`); sign-off in `whole-w8b`, running |
-| Clock crossings, each direction | one core period of the mode | 888 ps in `func`, 10 ns in `shift`, met (`whole-7`) | the same, met (`whole-eco-4`) | the same; in the flow met on `route-w8e`, sign-off in `whole-w8b`, running |
+| Setup at SS with 5% OCV, both modes | WNS >= 0 | +22.0 ps (`whole-7`) | +14.0 ps (`whole-eco-4`) | +9.1 ps (`whole-w8b`) |
+| Hold at FF, both modes | WNS >= 0 | +6.3 ps (`whole-7`) | +7.0 ps (`whole-eco-4`) | +6.8 ps (`whole-w8b`) |
+| Clock crossings, each direction | one core period of the mode | 888 ps in `func`, 10 ns in `shift`, met (`whole-7`) | the same, met (`whole-eco-4`) | the same, met (`whole-w8b`) |
 | Setup from the ready ports under the kit update, no repair | keep release 1.0's +21.7 and +31.3 ps | `ae_ready` +29.75 ps, `pe_ready` +39.62 ps (`measure-k4`) | n/a (the ECO repairs them) | n/a (built on the updated kit) |
 | Banned cells of the kit update | none in the ECO | 1,199 (not banned on this kit) | 0 (`make eco-checks`) | 0 (`make w8-check-banned`) |
 | Skew at port registers | 5% of the period | `clk` 19.0 ps, `hclk` 4.9 ps (own check) | `clk` 18.9 ps, `hclk` 5.4 ps (own check) | `clk` 28.0 ps, `hclk` 8.6 ps (own check) |
 | Insertion delay at port registers, SS | reported | `clk` 313.6 to 351.4 ps, `hclk` 168.3 to 174.9 ps | `clk` 321.1 to 358.6 ps, `hclk` 171.6 to 178.6 ps | `clk` 333.4 to 382.5 ps, `hclk` 200.7 to 213.5 ps |
 | SLVT share | at most 32% of cells | 3.7% | 2.4% | 2.4% |
-| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.47% (`whole-7`) | VDD 1.76%, VSS 1.54% (`whole-eco-4`) | in `whole-w8b`, running |
+| Static IR drop per rail | at most 3% | VDD 1.75%, VSS 1.47% (`whole-7`) | VDD 1.76%, VSS 1.54% (`whole-eco-4`) | VDD 2.94%, VSS 1.65% (`whole-w8b`) |
 | Idle standard-cell power | at most 15% of full load | 6.85% (2.008 of 29.329 mW) | 6.47% (1.935 of 29.909 mW) | 9.28% (3.118 of 33.592 mW) |
-| Power, full load, sign-off | reported | 160.07 mW: 29.54 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.83 mW: 30.11 mW of standard cells, 130.72 mW of SRAMs (estimate) | in `whole-w8b`, running |
-| Failover latency | at most 14 cycles | 11 cycles (bench `failover`); 13 with all three windows at once | the same netlist function | bench `failover` and `failover_all` pass at eight windows (`bench-k1`); figures in `whole-w8b`, running |
-| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same | bench `workload` passes at eight windows (`bench-k1`); figure in `whole-w8b`, running |
+| Power, full load, sign-off | reported | 160.07 mW: 29.54 mW of standard cells, 130.53 mW of SRAMs (estimate) | 160.83 mW: 30.11 mW of standard cells, 130.72 mW of SRAMs (estimate) | 165.26 mW: 33.94 mW of standard cells, 131.32 mW of SRAMs (estimate) |
+| Failover latency | at most 14 cycles | 11 cycles (bench `failover`); 13 with all three windows at once | the same netlist function | 11 cycles uncontended; 18 with all eight windows at once (bound 21) |
+| Sustained ingress | 1000 lines per 1000 cycles | 1000 (bench `workload`) | the same | 1000 (bench `workload`, eight windows) |
 | Slot update | both acknowledgment ports in one cycle | one read-modify-write cycle (bench `ack_race`) | the same | one read-modify-write cycle (bench `ack_race`) |
 | Register transfer during a fabric reset | held, then completes | every edge of a minimum reset and the first edges after it (bench `reset_transfer`) | the same netlist function | the same, at eight windows |
 | Size | about 80,000 placed cells (ceiling 160,000) | 82,523 placed | 82,590 placed: 67 added by the ECO | 122,997 placed (estimate about 126,000, ceiling 252,000) |
 | Outline | 1.3 : 1 at 62%, die at most 50,430 um² | 197.424 x 255.420 um, 50,426 um², 61.98% | the same (frozen) | 216.486 x 280.800 um, 60,789 um² (at most 60,790), 61.77% (frozen) |
 | Router violations | none | 0 | 0 | 0 |
-| Coverage | 90% of lines and branches | 100%, 100% | the same bench | in `whole-w8b`, running |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-7`) | 29 of 30, 20 of 20 (`whole-eco-4`) | in `whole-w8b`, running |
+| Coverage | 90% of lines and branches | 100%, 100% | the same bench | 100%, 100% (`whole-w8b`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`whole-7`) | 29 of 30, 20 of 20 (`whole-eco-4`) | 26 of 30, 18 of 20 (`whole-w8b`) |
 
 The SRAM power is the kit's typical-only view plus the specification's 3 and
 5 mW per macro, which sign-off adds to it, so SRAM figures are estimates
@@ -185,13 +185,15 @@ Closed:
   64 minutes, peak 30.2 GB); its own checks passing (no banned instance;
   macros and supply wiring as frozen; the frozen level's own checks on its
   database).
-- The eight-window derivative `seginus_dma_w8` on the change: laid out again (`route-w8e`, 0 router
-  violations, built twice bit for bit), equivalence proof, early sign-off,
-  floorplan and scan check, and own checks passing on it (scan shift 16 of
-  16, four-state reset, SLVT 2.4%, idle power 9.28%, port skew 28.0 and
-  8.6 ps, no banned instance); idle power and port skew read the parasitics
-  of a sign-off run of the `parasitics` group alone on `route-w8e`
-  (`build/signoff/w8_para`).
+- The eight-window derivative `seginus_dma_w8` on the change: SIGNOFF PASS
+  with `--record` (`whole-w8b`, 109 minutes) on `route-w8e` (0 router
+  violations, built twice bit for bit), the die-area goal met (60,789 of at
+  most 60,790 um²); equivalence proof, early sign-off, floorplan and scan
+  check, and own checks passing on it (scan shift 16 of 16, four-state
+  reset, SLVT 2.4%, idle power 9.28%, port skew 28.0 and 8.6 ps, no banned
+  instance). Idle power and port skew read the parasitics of a run of the
+  `parasitics` group alone on the same DEF, whose SS parasitics equal those
+  of `whole-w8b` but for the date line.
 - CI from a clean clone of 4650404 with an empty HOME (`ci-7`): passed in 53 minutes beside
   whole sign-off runs, and rebuilt all three DEFs bit for bit as `route-k4`
   (MD5 656a1873...), `eco-k4` (8aa5e3da...) and `route-w8e` (846245fe...).
@@ -202,18 +204,15 @@ Closed:
 
 Open:
 
-- The derivative's whole sign-off run with `--record` on `route-w8e`
-  (`whole-w8b`) is running; until it ends, the derivative is not signed off
-  on the change, and `seginus_dma_w8:record` stands in `signoff/pending`. Its earlier pass (`whole-w8a`) was on the layout before
-  this change.
 - `flow_hold_place` and `flow_hold_place_w8` in `signoff/pending`: the
   flow's own check of hold after placement reads -10.5 ps (`route-k4`) and
   -9.4 ps (`route-w8e`) with ideal clocks. Hold is repaired after the clock
   tree, and sign-off passes hold on every level; the rows are not sign-off
   items.
-- The derivative's hand-off views are not built, and six mutants that
-  survived its first pass (*Eight-window derivative, first pass*) have no
-  better test yet; both belong to its closure and release as 1.3.
+- The derivative's hand-off views are not built, and six mutants survive at
+  eight windows (`whole-w8b`, the same six as in its first pass, listed in
+  *Eight-window derivative, first pass*), with no better test yet; both
+  belong to its closure and release as 1.3.
 
 Weaknesses, listed and not hidden:
 
@@ -228,8 +227,9 @@ Weaknesses, listed and not hidden:
   `CFG_BUSY` that cleared a few `hclk` cycles early would pass; it checks
   the new offsets afterwards. `reset_transfer` uses a default slave only,
   one transfer per reset and one phase between the clocks.
-- The derivative's setup margin is thin: setup +7.0 ps in the flow on `route-w8e`,
-  below the 8 ps that its settings aim for.
+- The derivative's margins are thin: setup +9.1 ps and hold +6.8 ps at
+  sign-off, and VDD drop 2.94% of the 3% limit (`whole-w8b`; 2.68% in
+  `whole-w8a`), at a cell near the north edge.
 - Sign-off's whole run of the derivative needs about 43 GB at 8 jobs on a
   48 GB machine; nothing else heavy can run beside it.
 - The testbench cannot see the reclaim arbiters, so eight offers a cycle is
