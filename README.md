@@ -209,6 +209,11 @@ Open:
   -9.4 ps (`route-w8e`) with ideal clocks. Hold is repaired after the clock
   tree, and sign-off passes hold on every level; the rows are not sign-off
   items.
+- `make signoff` from a clean clone, which rebuilds every level and runs
+  the whole sign-off and own checks in one go, was not run on this change:
+  the whole runs ran on the working build, whose three layouts CI rebuilt
+  bit for bit from a clean clone (`ci-7`). The hand-off views (`make views`)
+  were not built for the new layouts.
 - The derivative's hand-off views are not built, and six mutants survive at
   eight windows (`whole-w8b`, the same six as in its first pass, listed in
   *Eight-window derivative, first pass*), with no better test yet; both
